@@ -9,13 +9,69 @@ read_db $build/pdn.odb
 read_constraints constraints/func.sdc
 source $platform/setRC.tcl
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set_dont_use [concat $dont_use $place_dont_use]
 
 # Scan flops in place of plain ones
 source flow/scan_swap.tcl
 
+# Rows east of the banks are partly blocked while the cells are spread. Without the stripes the placer
+# fills that strip with bank-buffer and lookup logic whose nets then cross the eastern banks on M6.
+proc macro_box {pattern} {
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            return [$inst getBBox]
+        }
+    }
+    error "no macro matches $pattern"
+}
+set stripe_x0 [expr {[[macro_box *u_tb1*] xMax] + round($halo_x * $dbu)}]
+set stripe_x1 [expr {[[$block getCoreArea] xMax] - round($east_stripe_margin * $dbu)}]
+set stripe_y0 [expr {[[macro_box *u_stg1*] yMax] + round($east_stripe_margin * $dbu)}]
+set stripe_y1 [expr {[[macro_box *u_walk1*] yMin] - round($east_stripe_margin * $dbu)}]
+set east_stripes {}
+for {set x $stripe_x0} {$x + round($east_stripe_width * $dbu) <= $stripe_x1} {incr x [expr {round($east_stripe_pitch * $dbu)}]} {
+    lappend east_stripes [odb::dbBlockage_create $block $x $stripe_y0 [expr {$x + round($east_stripe_width * $dbu)}] $stripe_y1]
+}
+puts "East stripes: [llength $east_stripes]"
+
+# The placer counts every blockage against each fence as well, and its fence regions spread cells
+# poorly, so the clock bank is held fixed at its fence centre while the cells are spread
+proc hold_fences {} {
+    set held {}
+    foreach group [$::block getGroups] {
+        set region [$group getRegion]
+        set box [lindex [$region getBoundaries] 0]
+        set members [$group getInsts]
+        foreach inst $members {
+            $group removeInst $inst
+            $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            $inst setPlacementStatus FIRM
+        }
+        lappend held [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $members]
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+    }
+    return $held
+}
+proc release_fences {held} {
+    foreach fence $held {
+        lassign $fence name x0 y0 x1 y1 members
+        set region [odb::dbRegion_create $::block $name]
+        $region setRegionType EXCLUSIVE
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+        set group [odb::dbGroup_create $region $name]
+        foreach inst $members {
+            $inst setPlacementStatus PLACED
+            $group addInst $inst
+        }
+    }
+}
+
 # Global placement, then the pins on their edges next to their logic
+set held [hold_fences]
 global_placement -skip_io -density $place_density
+release_fences $held
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 write_db $build/global.odb
 
@@ -25,7 +81,15 @@ source flow/scan_stitch.tcl
 # Placement against timing, then repair of slew, capacitance and fanout. The functional mode's case
 # analysis holds scan_en constant, which hides its net from the repair, so it is lifted while
 # scan_en gets its buffer tree.
+set held [hold_fences]
 global_placement -incremental -timing_driven -density $place_density
+release_fences $held
+
+# The stripes have done their work once the cells are spread. The legalizer counts taps under them
+# as lying outside the rows, and later buffers may use the rows.
+foreach stripe $east_stripes {
+    odb::dbBlockage_destroy $stripe
+}
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
 set_max_fanout $scan_enable_fanout [get_ports $scan_enable_port]
