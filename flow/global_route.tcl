@@ -19,7 +19,10 @@ dict for {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-global_route -congestion_report_file $build/congestion.rpt -congestion_iterations 100 -verbose
+# The router gives up on overflow after a bounded number of rounds and keeps its result, so that the
+# overflow left is reported rather than stopping the flow
+global_route -congestion_report_file $build/congestion.rpt -congestion_iterations $congestion_iterations \
+    -allow_congestion -verbose
 write_db $build/global_route_raw.odb
 
 estimate_parasitics -global_routing

@@ -5,6 +5,7 @@ set clock_layers M4-M7
 
 # Share of each layer's tracks kept back from global routing
 set layer_adjustments {M2 0.50 M3 0.35 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
+set congestion_iterations 40
 
 set detail_route_iterations 64
 set router_seed 42
