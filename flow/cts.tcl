@@ -330,6 +330,17 @@ foreach entry $macro_clocks {
     }
     set target [dict get $group_targets $group_net]
 
+    # The registers that drive the macro may sit on an earlier group; the macro then leads them instead
+    set behind [registers_behind [$iterm getInst]]
+    if {[llength $behind]} {
+        set step [expr {max(1, [llength $behind] / 200)}]
+        set arrivals {}
+        for {set i 0} {$i < [llength $behind]} {incr i $step} {
+            lappend arrivals [clock_arrival [lindex $behind $i]]
+        }
+        set target [expr {min($target, [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $macro_clock_lead)}]
+    }
+
     set pin_box [$iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]

@@ -18,9 +18,11 @@ set macro_clock_lead 50
 set macro_clock_driver BUFx12f_ASAP7_75t_L
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 
-# Estimates at SS for the first choice: the driver with its wire, and each further buffer in ps
+# Estimates at SS for the first choice: the driver with its wire, and each further buffer in ps. The
+# wire estimate is kept high, because an early feed is mended by the chain and a late one is not: at
+# 0.15 ps/um the staging macros' write clocks came out 83 ps late.
 set macro_clock_base 30
-set macro_clock_per_um 0.15
+set macro_clock_per_um 0.4
 set macro_clock_step 20
 
 # Repair margins in ps
