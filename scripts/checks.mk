@@ -2,6 +2,7 @@
 
 PYTHON ?= python3
 CHECK_OPENROAD := openroad -threads 1 -no_init -no_splash -exit
+CHECK_JOBS ?= 4
 NETLIST ?= $(BUILD)/final.v
 RESET_NETLIST ?= $(BUILD)/synth.v
 PLACED_ODB := $(BUILD)/placed.odb
@@ -18,7 +19,7 @@ $(BUILD)/placed.v: $(PLACED_ODB) scripts/write_netlist.tcl
 		|| { tail -20 $(BUILD)/placed_netlist.log; exit 1; }
 
 check-scan: $(NETLIST)
-	timeout 3600 $(PYTHON) scripts/scan_shift.py $< --work $(BUILD)/scan_shift
+	timeout 3600 $(PYTHON) scripts/scan_shift.py $< --work $(BUILD)/scan_shift --jobs $(CHECK_JOBS)
 
 check-reset-x: $(RESET_NETLIST)
 	timeout 3600 $(PYTHON) scripts/reset_x.py $< --work $(BUILD)/reset_x
@@ -41,7 +42,7 @@ check-scan-fails: $(NETLIST)
 	@for fault in $(SCAN_FAULTS); do \
 		$(PYTHON) tests/cases/netlist_faults.py $$fault $< $(BUILD)/faults/$$fault.v || exit 1; \
 		timeout 3600 $(PYTHON) scripts/scan_shift.py $(BUILD)/faults/$$fault.v --work $(BUILD)/faults/scan_$$fault \
-			> $(BUILD)/faults/scan_$$fault.log 2>&1; \
+			--jobs $(CHECK_JOBS) > $(BUILD)/faults/scan_$$fault.log 2>&1; \
 		status=$$?; grep "^SCAN FAIL" $(BUILD)/faults/scan_$$fault.log; \
 		if [ $$status -eq 0 ]; then echo "check-scan passed the fault $$fault"; exit 1; fi; \
 		$(PYTHON) tests/cases/netlist_faults.py --expect $$fault $(BUILD)/faults/scan_$$fault.log || exit 1; \

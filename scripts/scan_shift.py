@@ -12,7 +12,6 @@ from gate_sim import Failure, cell_models, instances, port_directions, run, top_
 
 TOP = "tag_engine"
 CHAINS = 16
-THREADS = 8
 MARGIN_CYCLES = 200
 
 
@@ -103,6 +102,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -230,7 +230,7 @@ endmodule
     # The model is compiled without C++ optimisation: that saves 40% of the compile, and the shift
     # still runs in under a second.
     build = work / "obj"
-    run(["verilator", "--binary", "--timing", "-j", str(THREADS), "--threads", "1", "-O1",
+    run(["verilator", "--binary", "--timing", "-j", str(arguments.jobs), "--threads", "1", "-O1",
          "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "--top-module", "scan_shift_bench",
          "--Mdir", str(build), "-o", "scan_shift", str(bench), str(netlist_file), *models],
