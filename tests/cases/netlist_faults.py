@@ -65,6 +65,18 @@ class Netlist:
             sys.exit(f"{len(matches)} instances match {pattern}")
         return matches[0]
 
+    def reaches(self, net, targets, depth):
+        """Whether one of the target nets is within depth cells of logic behind a net, stopping at state."""
+        if net in targets:
+            return True
+        if depth == 0 or net not in self.driver:
+            return False
+        cell, pins = self.cells[self.driver[net]]
+        if re.match(r"(DFF|SDF|ASYNC_DFF|ICG|DHL|DLL)", cell):
+            return False
+        return any(self.reaches(source, targets, depth - 1) for pin, source in pins.items()
+                   if pin not in ("Y", "QN", "Q", "GCLK"))
+
     def input_on(self, name, nets):
         """The input pin of an instance that is on one of the nets."""
         cell, pins = self.cells[name]
@@ -93,7 +105,7 @@ def main():
         return
     fault, source, target = sys.argv[1:4]
     netlist = Netlist(Path(source).read_text())
-    reset_nets = {"rst", "u_reset_sync.reset_n_sync"}
+    inactive_reset = {"rst": "1'b0", "u_reset_sync.reset_n_sync": "1'b1"}
 
     # The 100th flops of chains 3 and 4 trade their SI nets
     if fault == "swap-si":
@@ -109,24 +121,26 @@ def main():
         netlist.connect(netlist.chain_flop(5, 500), "SE", "1'b0")
 
     # The AXI root gate opens on its wake alone, as in the plan before review: the OR input that
-    # carries reset and sweep is tied low
+    # carries reset and sweep is tied low. Synthesis may put the reset a few gates behind that input
+    # (an inverter, the AND with the sweep state, and the inverter of rst), so the search goes 4 deep.
     elif fault == "gate-closed":
         gate = netlist.named(r"u_gate_axi\.")
         enable = netlist.driver[netlist.cells[gate][1]["ENA"]]
         cell, pins = netlist.cells[enable]
         if not cell.startswith("OR"):
             sys.exit(f"the AXI gate enable comes from {cell}, not an OR")
-        terms = [pin for pin, net in pins.items() if pin != "Y" and net in netlist.driver
-                 and set(netlist.cells[netlist.driver[net]][1].values()) & reset_nets]
+        terms = [pin for pin, net in pins.items() if pin != "Y" and netlist.reaches(net, inactive_reset, 4)]
         if len(terms) != 1:
             sys.exit(f"{len(terms)} inputs of {enable} carry the reset")
         netlist.connect(enable, terms[0], "1'b0")
 
-    # The response valid flop keeps its value through reset: its D term with the reset is tied inactive
+    # The response valid flop keeps its value through reset: its D term with the reset is tied inactive.
+    # Synthesis takes either rst or its inverse from the synchroniser, so the tie follows the polarity.
     elif fault == "valid-unreset":
         flop = netlist.named(r"u_response\.out_valid_q")
         logic = netlist.driver[netlist.cells[flop][1]["D"]]
-        netlist.connect(logic, netlist.input_on(logic, {"u_reset_sync.reset_n_sync"}), "1'b1")
+        pin = netlist.input_on(logic, set(inactive_reset))
+        netlist.connect(logic, pin, inactive_reset[netlist.cells[logic][1][pin]])
 
     else:
         sys.exit(f"unknown fault {fault}; known: {' '.join(EXPECT)}")
