@@ -84,10 +84,16 @@ if {$odb ne ""} {
     if {![regexp {Found (\d+) unannotated drivers} $text]} {
         fail spef "report_parasitic_annotation gave no count"
     }
+
+    # A pin without a net gives the net NULL. The object commands would look that up by name across the
+    # whole design, at about 0.1 s a pin, and the tree leaves hundreds of dummy loads, so it counts as no net.
     set unannotated {}
     foreach {- name} [regexp -all -inline -line {^ (\S+)$} $text] {
         set pin [sta::find_pin $name]
         set net [expr {$pin eq "NULL" ? "" : [get_nets -quiet -of_objects $pin]}]
+        if {$net eq "NULL"} {
+            set net ""
+        }
         if {$pin eq "NULL" || ($net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1)} {
             lappend unannotated $name
         }
