@@ -48,10 +48,13 @@ $(POWER_DIR)/sim.inputs: $(POWER_DIR)/cells.v $(BENCH_FILES) $(MACRO_MODELS) scr
 	@sha256sum $(POWER_NETLIST) $(filter-out power-inputs FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Built as the bench is, with tracing and the window top added
+# Built as the bench is, with tracing and the window top added. The C++ is compiled at -O1, and at -O0
+# outside the model's evaluation: the bench's tests become one coroutine of about 100,000 lines, which
+# took 11 minutes alone at the default -Os.
 $(POWER_SIM): $(POWER_DIR)/sim.inputs
 	@rm -rf $(POWER_DIR)/sim
 	timeout 3600 verilator --binary --timing -j 4 --threads 1 --trace-vcd --trace-underscore \
+		-MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 		-Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module te_power_top \
 		-Mdir $(POWER_DIR)/sim -o power_sim \
 		$(BENCH_FILES) $(MACRO_MODELS) $(POWER_DIR)/cells.v $(POWER_NETLIST) scripts/power_window.sv \
