@@ -22,7 +22,9 @@ GLOBAL_ROUTE_INPUTS := $(BUILD)/cts.odb flow/global_route.tcl flow/slack.tcl flo
 ROUTE_INPUTS := $(BUILD)/global_route.odb flow/detail_route.tcl flow/settings/route.tcl $(LIBRARIES)
 ECO_INPUTS := $(BUILD)/routed.odb flow/eco.tcl flow/slack.tcl flow/settings/route.tcl flow/settings/place.tcl \
 	constraints/func.sdc $(LIBRARIES)
-FINAL_INPUTS := $(BUILD)/eco.odb flow/finish.tcl flow/settings/route.tcl $(LIBRARIES)
+# The final views come from the ECO's database; FINAL_SOURCE names another, such as the routed one
+FINAL_SOURCE ?= $(BUILD)/eco.odb
+FINAL_INPUTS := $(FINAL_SOURCE) flow/finish.tcl flow/settings/route.tcl flow/settings/finish.tcl $(LIBRARIES)
 GDS_INPUTS := $(BUILD)/final.def flow/gds.sh flow/settings/common.tcl
 
 .PHONY: synth floorplan pdn place ir cts global_route route eco final gds check-floorplan check-floorplan-fails FORCE
@@ -106,7 +108,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	@grep -E "^Timing|^ECO" $(BUILD)/eco.log
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/final.inputs
-	BUILD_DIR=$(BUILD) SOURCE_DB=$(BUILD)/eco.odb timeout 3600 $(OPENROAD) flow/finish.tcl > $(BUILD)/finish.log 2>&1 \
+	BUILD_DIR=$(BUILD) SOURCE_DB=$(FINAL_SOURCE) timeout 3600 $(OPENROAD) flow/finish.tcl > $(BUILD)/finish.log 2>&1 \
 		|| { tail -30 $(BUILD)/finish.log; exit 1; }
 
 $(BUILD)/final.gds: $(BUILD)/gds.inputs

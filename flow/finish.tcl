@@ -2,6 +2,7 @@
 
 source flow/libraries.tcl
 source flow/settings/route.tcl
+source flow/settings/finish.tcl
 set build $::env(BUILD_DIR)
 set source_db $::env(SOURCE_DB)
 

@@ -165,7 +165,8 @@ set_io_pin_constraint -pin_names [get_ports {ahb_* hresetn}] -region top:[expr {
 set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:*
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
-# Root clock gates and wake logic in a fence at the centre of the clocked logic, between the macro groups
+# Root clock gates, wake logic and the reset synchroniser in a fence at the centre of the clocked logic,
+# between the macro groups
 set bank_x [expr {$m + ($middle_west + $tb0_x) / 2}]
 set bank_y [expr {$m + $core_height / 2}]
 set half [expr {$clock_bank_size / 2}]
@@ -175,12 +176,15 @@ odb::dbBox_create $region [expr {round(($bank_x - $half) * $dbu)}] [expr {round(
     [expr {round(($bank_x + $half) * $dbu)}] [expr {round(($bank_y + $half) * $dbu)}]
 set group [odb::dbGroup_create $region clock_bank]
 set members 0
-foreach inst [get_cells -hierarchical $clock_bank_pattern] {
-    $group addInst [sta::sta_to_db_inst $inst]
-    incr members
-}
-if {$members == 0} {
-    error "no instance matches $clock_bank_pattern"
+foreach pattern $clock_bank_members {
+    set found [get_cells -hierarchical $pattern]
+    if {![llength $found]} {
+        error "no instance matches $pattern"
+    }
+    foreach inst $found {
+        $group addInst [sta::sta_to_db_inst $inst]
+        incr members
+    }
 }
 puts "Clock bank: $members instances at ([format %.1f $bank_x], [format %.1f $bank_y])"
 

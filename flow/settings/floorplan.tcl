@@ -29,6 +29,10 @@ set tap_distance 25
 
 # Root clock gates and wake logic
 set clock_bank_pattern *u_clock_bank*
+# The synchroniser's output opens the root gates through reset. Its register hangs at the end of the
+# ungated tree, 450 ps after the root gates' clocks, so it sits beside them: placed freely, it landed
+# 200 um away and the gate enables missed setup by up to 249 ps.
+set clock_bank_members [list $clock_bank_pattern *u_reset_sync*]
 set clock_bank_size 12.0
 
 # Pin layers by edge
