@@ -702,7 +702,11 @@ The ungated branch is built to the same insertion delay as the gated subtrees, s
 every register on a port path sits within 30 ps of the mean arrival at SS and FF. An
 enable launched at a leaf (about 300 ps of insertion delay) must reach a gate whose
 clock arrives almost at once, so these paths are timed as gating checks and kept short
-by placing the wake logic beside the gate bank.
+by placing the wake logic beside the gate bank. The reset synchroniser is held in the
+gate bank's fence too. Its second stage hangs at the end of the ungated branch, about
+450 ps after the root gates' clocks at SS, and its output opens every gate through
+reset, so it has no time to spare for distance. Placed freely it landed 200 um away and
+the gate enables missed setup by up to 249 ps after the clock stage.
 
 Under the root gates each pipeline stage gates its registers on its valid bit, and the
 pseudo-LRU (one enable per group of sets), each tracking entry and the AXI data
@@ -779,8 +783,11 @@ sum0 is mirrored and faces sum1 across the channel that holds the way compare an
 select. The four banks form a 2 by 2 cluster whose left column is mirrored, so all four
 face a central channel with the bank read mux, the granule select and the 1,024-bit
 merge. The tracking entries sit between the summary pair and the cluster, because
-their page compare is on the lookup path, with the gate bank and wake logic beside
-them. The AXI manager is on the east edge, with one register slice on each path between
+their page compare is on the lookup path, with the gate bank, wake logic and reset
+synchroniser in a 12 um fence beside them. During global placement the rows east of
+the banks are partly blocked (see the run record on routing congestion at placement),
+so that the lookup and bank-buffer logic stays in the central channel and around the
+cluster rather than crossing the eastern banks. The AXI manager is on the east edge, with one register slice on each path between
 it and the entries.
 
 ============  =====================  ==========  ===========  ======================
@@ -889,6 +896,11 @@ buffers and repair grow that by about 30%, so about 10,400 um2 is placed. At 52%
 utilization the core is (10,339 + 10,400) / 0.52 = 39,900 um2, which at 3:2 is 245 by
 163 um (39,935 um2, 51.9%). The die adds the pin ring that the floorplan script sets.
 The outline is resized from the first placement's measured area.
+
+The placement of the RTL at commit 1434a6c measured 10,486 um2 of movable cells. With
+the taps, end caps and macros at 52% utilization that gives a core of 246.40 by 162.81 um
+(40,117 um2) inside a die of 250.72 by 167.13 um, or 41,903 um2 of die area. This is
+the outline that the RTL freeze fixes.
 
 Cell area
 ~~~~~~~~~
@@ -1031,3 +1043,12 @@ four ops ahead of it can all be sets to one bank, so that needs five free entrie
 costs a stream of sets to one bank every fifth slot. A stream of sets that write one
 bank holds about one entry and two writers in flight and settles at one request in two
 cycles, as above.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1434a6c, the last commit that changed ``rtl/`` or the
+design's file list. Every run of the first full pass, from placement to the sign-off
+run, is made on it. After the freeze an RTL change needs a reason from a report, a
+review finding or a failing test, and its run record names that reason. The die area
+of 41,903 um2 (250.72 by 167.13 um) becomes a goal of the locked limits at the freeze.

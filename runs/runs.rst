@@ -91,3 +91,23 @@ ideal clocks before the tree. Area is standard-cell area by Liberty, without mac
      - 22,539
 
 The bench and mutant results come from signoff's function checks, which record their own figures.
+   * - :doc:`placement-congestion`
+     - 1434a6c
+     - clock tree with setup and hold repair; global routing stopped during repair
+     - -736.4 at placement, -249.1 after the tree
+     - -352.0 at placement, -3.97 after the tree
+     - -69.1 ps after 11,781 hold buffers
+     - 1,913 tracks at placement and 2,439 after the tree in one pass; 0 after 13 rounds
+     - none run
+     - not counted
+     - 22,444
+   * - :doc:`reset-sync-fence`
+     - 1434a6c
+     - clock tree with setup and hold repair
+     - -703.1 at placement, 0.0 after the tree
+     - -212.0 at placement, 0.0 after the tree
+     - -108.7 ps after 907 hold buffers
+     - 2,386 tracks after the tree in one pass
+     - none run
+     - not counted
+     - 22,831
