@@ -38,12 +38,23 @@ set pin [lindex [[$block findBTerm hclk] getBPins] 0]
 odb::dbBox_create $pin [$tech findLayer M8] 50000 [expr {[$die yMax] - 200}] 50200 [$die yMax]
 
 # Chain 0 and chain 15 trade their first flops, which mixes clk_mc and hclk
+# The port may reach its flop through repair buffers
+proc first_si {net} {
+    while {$net ne "NULL"} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set next [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+        set net $next
+    }
+    error "no scan input found behind [$net getName]"
+}
 set first {}
 foreach chain {0 15} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} { lappend first $iterm }
-    }
+    lappend first [first_si [[$block findBTerm "scan_in\[$chain\]"] getNet]]
 }
 lassign $first a b
 set net_a [$a getNet]
