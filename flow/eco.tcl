@@ -64,9 +64,8 @@ foreach net [dict values $touched] {
 puts "ECO: [expr {[dict size $after] - [dict size $before]}] instances added, [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
 global_connect
-lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $detail_route_iterations \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed $router_seed -verbose 1
+    -or_seed $router_seed -verbose 1
 write_db $build/eco.odb
 
 extract eco_after
