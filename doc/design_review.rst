@@ -131,9 +131,10 @@ Findings on the plan
        by 76 to 195 ps in clock arrival against a 30 ps window.
      - Every port register sits at the mean insertion delay, and the ungated branch is
        built to the gated depth, within 30 ps at SS and FF.
-     - post-tree clock arrival report (``make check-clocks``, SS and FF): on the trial
-       tree at SS, 110 port registers lie outside 30 ps, open (clock-tree run). The
-       sign-off clocks check has not run yet.
+     - post-tree clock arrival report (``make check-clocks``, SS and FF): on the clock
+       tree of the first full pass, with placement parasitics, the worst clk_mc port
+       register lies 79.8 ps from the mean and an hclk register 208.5 ps early at SS
+       (reset-synchroniser run), open. The sign-off clocks check has not run yet.
    * - B3
      - high
      - The core sized from synthesized cells ends at 57 to 61% once scan, taps and
@@ -141,7 +142,7 @@ Findings on the plan
      - Utilization is counted as the placement check counts it, before the tree, and
        the core is sized from the expected placed area (about 245 by 163 um).
      - placement check (utilization), the project's floorplan check after global
-       placement: 52% on the placement after the timing work, met
+       placement: 52.08% on the placement of the first full pass, met
    * - B4
      - medium
      - At a quarter of the request rate the lookup, walker and AXI gates stay open and
@@ -150,7 +151,8 @@ Findings on the plan
        registers, with the non-scaling share budgeted at 20% or less.
      - quarter, quarter-load power run (``make check-power-ratios``, each root gate's
        open duty and the ratio): 38.2% on the trial placement without tree or
-       parasitics, which is not the measurement. The run on the final netlist is open.
+       parasitics, which is not the measurement. The run on the final netlist of the
+       first full pass is open.
    * - B5
      - medium
      - With the macro clocks 50 ps early, bank inputs launched from several gated
@@ -158,7 +160,11 @@ Findings on the plan
      - Every register that drives a macro pin is in the macro's own clock group, beside
        it, and up to two hold buffers per macro input (about 3,500) are budgeted.
      - post-tree hold report at FF (every macro input), hold buffer count against the
-       budget: the trial tree needed 13,141 hold buffers (clock-tree run), open
+       budget: the trial tree needed 13,141 hold buffers (clock-tree run); with each
+       macro clock leading the registers that drive it, the clock stage of the first
+       full pass needed 907 and left 379 endpoints at up to -108.7 ps, the worst of them
+       scan inputs and walker registers (reset-synchroniser run), open until the routed
+       timing
 
 The same review found these to hold: the summary read cycle at SS without SLVT, the
 clock-gate enable path, the east edge pin count, the die arithmetic and the idle ratio.

@@ -11,20 +11,20 @@ in ASAP7 at 1.0 GHz.
 
 ![Placed layout](runs/layout_placed.png)
 
-The design is **not signed off**. The RTL, testbench, models and the whole flow to GDS are in
-place, but the flow has been run only through the clock tree on the current RTL, with one global
-routing pass to gauge congestion. After the tree and repair clk_mc misses 1.0 GHz by 29 ps at SS
-and hold is open, and no routed database, GDS or whole sign-off run exists yet. Open items are listed in
-`signoff/pending` and below.
+The design is **not signed off**. The RTL is frozen at commit 1434a6c (see the specification's
+RTL freeze section), at a die of 250.72 by 167.13 um (41,903 um2). The first full pass of the
+frozen RTL has placement, the clock tree and global routing with zero overflow; detailed
+routing, the final views, the GDS and the whole sign-off run follow from `make signoff`, and
+their figures are not yet part of this commit. Open items are listed in `signoff/pending` and
+below.
 
 ## Targets and results
 
-The flow figures of the current RTL come from `make place` and `make cts` on commit 361f2ed (RTL of
-1434a6c, the floorplan of 2d332cc), recorded in `runs/timing-work-placement.rst` and
-`runs/timing-work-cts.rst`. The bench, coverage and mutant
-figures come from `make signoff-function` (signoff's lock, design, bench, coverage and mutant checks)
-on commit 91ef18c.
-`runs/runs.rst` has the table of runs and `runs/*.rst` their records.
+The flow figures come from `make place`, `make cts` and `make global_route` on commit 127bb8c
+(RTL of 1434a6c), recorded in `runs/reset-sync-fence.rst` and `runs/first-full-pass.rst`. The
+bench, coverage and mutant figures come from `make signoff-function` (signoff's lock, design,
+bench, coverage and mutant checks) in the CI run of commit 229a58b. `runs/runs.rst` has the
+table of runs and `runs/*.rst` their records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,43 +33,39 @@ on commit 91ef18c.
 | Bench runs on RTL | all pass | 12 of 12 | signoff bench check |
 | Coverage on RTL | 90% of lines and branches | passed (3 of 3 items) | signoff coverage check |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3% of 30, 90% of 20 in control | signoff mutants check |
-| clk_mc at SS, 5% OCV | WNS at least 0 ps | -514.0 ps at placement before timing repair; -29.4 ps after the tree and repair (missed) | placement and clock tree after the timing work |
-| Hold at SS and FF | WNS at least 0 ps | clk_mc -135.8 ps over 1,166 endpoints after 2,208 hold buffers, hclk -26.7 ps over 3 (missed) | clock tree after the timing work |
-| hclk setup at SS | WNS at least 0 ps | met at placement and after the tree | placement and clock tree after the timing work |
-| Utilization | 52% | 52% | placement after the timing work |
-| Outline | 3:2 | 250.72 x 167.13 um | placement after the timing work |
-| Placed instances | about 71,000 (corrected from the planned 50,000) | 71,046 | placement after the timing work |
-| SLVT share | at most 25% of cells | 5.26% at placement, 5.56% after the tree and repair | `scripts/check_vt.tcl` on the placed and clock-tree databases after the timing work |
-| Port-register clock arrival | within 30 ps of the mean at SS and FF | 134 registers outside at SS, 158 at FF (missed) | `scripts/clock_report.tcl` on the clock tree after the timing work, placement parasitics |
+| clk_mc setup at SS, 5% OCV | WNS at least 0 ps | -703.1 ps at placement before timing repair; 0.0 ps after the tree and repair; -138.2 ps over 150 endpoints after global routing and repair (missed) | first full pass |
+| Hold at SS and FF | WNS at least 0 ps | clk_mc -108.7 ps over 379 endpoints after the tree (907 hold buffers); -87.4 ps over 13 after global routing (missed) | first full pass |
+| hclk setup and hold | WNS at least 0 ps | met after global routing | first full pass |
+| Utilization | 52% | 52.08% | `scripts/check_utilization.tcl` on the placed database of the first full pass |
+| Outline | 3:2 | 250.72 x 167.13 um | first full pass |
+| Placed instances | about 71,000 (corrected from the planned 50,000) | 70,783 (64,933 cells, 5,839 taps and end caps, 11 macros) | first full pass |
+| SLVT share | at most 25% of cells | 5.27% at placement, 5.13% after the tree | `scripts/check_vt.tcl` on the placed and clock-tree databases of the first full pass |
+| Port-register clock arrival | within 30 ps of the mean at SS and FF | worst 79.8 ps (clk_mc) and -208.5 ps (hclk) at SS, 475 problems at SS and 253 at FF (missed) | `scripts/clock_report.tcl` on the clock-tree database of the first full pass, placement parasitics |
 | Static IR drop | at most 2.4% at full load | 4.19% VDD, 5.89% VSS, on an estimated load (missed) | floorplan IR run |
-| Idle power | at most 15% of full load | 3.3% without tree or parasitics (not a measurement) | `make check-power-ratios` development run on the trial placement |
-| Quarter-load power | at most 40% of full load | 38.2% without tree or parasitics (not a measurement) | as above |
-| Routing, DRC, LVS | clean | one global routing pass overflows by 8,140 tracks after the tree, 5,991 at placement (missed); nothing routed | `runs/timing-work-cts.rst` |
+| Idle and quarter-load power | at most 15% and 40% of full load | not measured on a final netlist | `make check-power-ratios` |
+| Routing | no overflow, DRC and LVS clean | global routing: zero overflow after 14 rounds (962,279 um); detailed routing not part of this commit | first full pass |
 
 ## Open items
 
 Every miss is listed with its figure in `signoff/pending`. The main ones:
 
-- Timing. The page join into the walker is gone from the critical paths. At placement the worst
-  paths end at S2's row register, whose select fans out to every row bit through about 900 ps of
-  buffers (`runs/timing-work-placement.rst`); the clock stage's repair brings setup to -29.4 ps
-  (`runs/timing-work-cts.rst`).
-- Routing. One global routing pass overflows by 5,991 tracks at placement and by 8,140 after the
-  clock stage, now that the tree is built without the doubled clock spacing (10,908 with it), on M4
-  and M6 over and below the east bank pair and beside the staging macros. A 15 um gap between the
-  bank rows made it worse and was dropped. A wider strip east of the banks is the next floorplan
-  change to try.
-- Clock tree. The tree builder leaves groups up to 90 ps apart. The clock stage moves early groups
-  later and trims delay buffers from late ones, but a late group with no delay buffers of its own
-  stays late (`runs/clock-tree.rst`), and port registers fall outside the 30 ps window.
-- Hold. The clock stage leaves 1,166 hold endpoints open after 2,208 buffers, worst at the staging
-  macros' write data, whose clock hangs on the late compaction group (the trial tree needed 13,141
-  buffers).
+- Detailed routing, the ECO stage, the final views, the GDS and the whole sign-off run of the
+  first full pass. Their figures will join the run record `runs/first-full-pass.rst`.
+- Timing. The clock stage meets setup at SS, but after global routing 150 endpoints miss by up to
+  138 ps (S2's bank uniform flags, the response register, a bank buffer's valid, a bank write
+  data pin and a leaf clock gate). The ECO stage on the routed database repairs on extracted
+  parasitics.
+- Hold. 13 endpoints after global routing, worst -87.4 ps at two walker registers and three
+  scan inputs of the compaction writer, on which the repair stops (RSZ-0064).
+- Clock arrivals (finding B2). The group balancing leaves port registers up to 80 ps from the
+  clk_mc mean and an hclk register 208 ps early at SS (`runs/reset-sync-fence.rst`).
+- IR drop on the floorplan grid, on an estimated load (`runs/floorplan-ir.rst`). The sign-off IR
+  check with the bump pads as sources needs the final layout.
+- Idle and quarter-load power on the final netlist (finding B4).
 - Mutants: 28 of 30 caught. Two survivors were argued equivalent, and two more still survive: a
   bank buffer's drainable count, which only slows a one-bank stream below what the bench bounds,
   and the flush's result count, which the other flush conditions may cover.
-- IR drop on the floorplan grid, on an estimated load (`runs/floorplan-ir.rst`).
-- No whole sign-off run, no RTL freeze, and no hand-off views yet.
+- Hand-off views (`make handoff`) have not been produced.
 
 ## Using the repository
 
