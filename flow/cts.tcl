@@ -84,6 +84,29 @@ proc tree_below {net_name} {
     return [list $buffers $registers]
 }
 
+# Tree buffers that a net reaches through buffers alone. A macro clock may hang only on these: below
+# a leaf gate or an inverter the clock is no longer the group's.
+proc feed_buffers {net_name} {
+    set buffers {}
+    set nets [list [[ord::get_db_block] findNet $net_name]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match {BUF*} [[$inst getMaster] getName]]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend buffers $inst
+                    lappend nets $out
+                }
+            }
+        }
+    }
+    return $buffers
+}
+
 # Mean late arrival of a sample of the registers below a net, in ps
 proc branch_mean {net_name} {
     lassign [tree_below $net_name] buffers registers
@@ -319,7 +342,7 @@ foreach entry $macro_clocks {
         dict set group_targets $group_net \
             [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $macro_clock_lead}]
         set candidates {}
-        foreach net [concat [list [$block findNet $group_net]] [lmap buffer $buffers {[$buffer findITerm Y] getNet}]] {
+        foreach net [concat [list [$block findNet $group_net]] [lmap buffer [feed_buffers $group_net] {[$buffer findITerm Y] getNet}]] {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} continue
             set arrival [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
