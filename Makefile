@@ -27,7 +27,7 @@ FINAL_SOURCE ?= $(BUILD)/eco.odb
 FINAL_INPUTS := $(FINAL_SOURCE) flow/finish.tcl flow/settings/route.tcl flow/settings/finish.tcl $(LIBRARIES)
 GDS_INPUTS := $(BUILD)/final.def flow/gds.sh flow/settings/common.tcl
 
-.PHONY: synth floorplan pdn place ir cts global_route route eco final gds check-floorplan check-floorplan-fails FORCE
+.PHONY: synth floorplan pdn place ir cts global_route route eco eco-macro-clock final gds check-floorplan check-floorplan-fails FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -38,6 +38,7 @@ cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
+eco-macro-clock: $(BUILD)/eco_macro_clock.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -106,6 +107,15 @@ $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	BUILD_DIR=$(BUILD) timeout 7200 $(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 \
 		|| { tail -30 $(BUILD)/eco.log; exit 1; }
 	@grep -E "^Timing|^ECO" $(BUILD)/eco.log
+
+# The macro-clock ECO on the routed database: a macro clock hung below a leaf gate moves to its root
+# gate's tree. The first full pass needed it; make final FINAL_SOURCE=$(BUILD)/eco_macro_clock.odb
+# takes the final views from it.
+$(BUILD)/eco_macro_clock.inputs: $(BUILD)/routed.odb flow/eco_macro_clock.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(LIBRARIES)
+$(BUILD)/eco_macro_clock.odb: $(BUILD)/eco_macro_clock.inputs
+	BUILD_DIR=$(BUILD) SOURCE_DB=$(BUILD)/routed.odb timeout 3600 $(OPENROAD) flow/eco_macro_clock.tcl > $(BUILD)/eco_macro_clock.log 2>&1 \
+		|| { tail -30 $(BUILD)/eco_macro_clock.log; exit 1; }
+	@grep -E "^ECO" $(BUILD)/eco_macro_clock.log
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/final.inputs
 	BUILD_DIR=$(BUILD) SOURCE_DB=$(FINAL_SOURCE) timeout 3600 $(OPENROAD) flow/finish.tcl > $(BUILD)/finish.log 2>&1 \
