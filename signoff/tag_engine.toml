@@ -138,3 +138,29 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Clock-domain crossings: the settings word into clk_mc, the status word back into hclk, and the
+# asynchronous reset. Both words cross as held data under a four-phase request and acknowledge.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings_cdc.settings_req", "u_settings_cdc.settings_ack", "u_settings_cdc.status_req",
+        "u_settings_cdc.status_ack", "u_settings_cdc.reload_pending"]
+reason = "request, acknowledge and reload levels, each through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings_cdc.held_enable", "u_settings_cdc.held_epoch", "u_settings_cdc.held_l1_base",
+        "u_settings_cdc.held_axi_attr"]
+reason = "the settings word is held in hclk registers while the request is raised, and clk_mc loads it only on its synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings_cdc.held_status"]
+reason = "the status word is held in clk_mc registers while the request is raised, and hclk loads it only on its synchronised request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_mc_n"]
+to = ["u_reset_sync.u_sync.stage1_q"]
+modes = ["func"]
+reason = "rst_mc_n is asynchronous and is released through the two-stage reset synchroniser"
