@@ -111,3 +111,13 @@ The bench and mutant results come from signoff's function checks, which record t
      - none run
      - not counted
      - 22,831
+   * - :doc:`first-full-pass`
+     - 1434a6c
+     - detailed routing, final views, GDS and a whole sign-off run (SIGNOFF FAIL)
+     - -216.6 routed and extracted
+     - -31.6 routed and extracted
+     - -106.6 ps at SS, -96.8 ps at FF
+     - 0 after 14 rounds; 3 router markers after detailed routing
+     - 3 router markers; 203 M6.W.2 and 19 M9.W.5 deck markers
+     - 70,783 placed instances; 560,837 with filler
+     - 23,254 (58%)

@@ -12,56 +12,60 @@ in ASAP7 at 1.0 GHz.
 ![Placed layout](runs/layout_placed.png)
 
 The design is **not signed off**. The RTL is frozen at commit 1434a6c (see the specification's
-RTL freeze section), at a die of 250.72 by 167.13 um (41,903 um2). The first full pass of the
-frozen RTL has placement, the clock tree and global routing with zero overflow; detailed
-routing, the final views, the GDS and the whole sign-off run follow from `make signoff`, and
-their figures are not yet part of this commit. Open items are listed in `signoff/pending` and
-below.
+RTL freeze section), at a die of 250.72 by 167.13 um (41,903 um2). Its first full pass ran from
+synthesis through detailed routing, the final views and the GDS, and a whole `signoff run` was
+made on it (`runs/first-full-pass.rst`, figures in `runs/signoff.csv`). That run fails: u_sum0's
+clock had been hung below a leaf clock gate, so the final netlist does not work in gate-level
+simulation, and timing, clock skew and slew, the grid's M9 and M6 widths and other items miss.
+The clock stage and a macro-clock ECO now fix the hang. Open items are listed in
+`signoff/pending` and below.
 
 ## Targets and results
 
-The flow figures come from `make place`, `make cts` and `make global_route` on commit 127bb8c
-(RTL of 1434a6c), recorded in `runs/reset-sync-fence.rst` and `runs/first-full-pass.rst`. The
-bench, coverage and mutant figures come from `make signoff-function` (signoff's lock, design,
-bench, coverage and mutant checks) in the CI run of commit 229a58b. `runs/runs.rst` has the
-table of runs and `runs/*.rst` their records.
+The flow figures come from the first full pass on commit 127bb8c (RTL of 1434a6c), recorded in
+`runs/reset-sync-fence.rst` and `runs/first-full-pass.rst`; the sign-off figures from the whole
+`signoff run` on its routed database. The bench, coverage and mutant figures come from
+`make signoff-function` in the CI run of commit 229a58b. `runs/runs.rst` has the table of runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Summary-hit throughput | at least 1.0 request per cycle | 1.000 | signoff bench check, run `test=hits` |
 | Summary-hit latency | at most 4 cycles | 4 in every run | signoff bench check, all twelve runs |
 | Bench runs on RTL | all pass | 12 of 12 | signoff bench check |
+| Bench runs on the final netlist | all pass | 0 of 12: no responses (missed, u_sum0 clock) | signoff gatesim check, first full pass |
 | Coverage on RTL | 90% of lines and branches | passed (3 of 3 items) | signoff coverage check |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3% of 30, 90% of 20 in control | signoff mutants check |
-| clk_mc setup at SS, 5% OCV | WNS at least 0 ps | -703.1 ps at placement before timing repair; 0.0 ps after the tree and repair; -138.2 ps over 150 endpoints after global routing and repair (missed) | first full pass |
-| Hold at SS and FF | WNS at least 0 ps | clk_mc -108.7 ps over 379 endpoints after the tree (907 hold buffers); -87.4 ps over 13 after global routing (missed) | first full pass |
-| hclk setup and hold | WNS at least 0 ps | met after global routing | first full pass |
-| Utilization | 52% | 52.08% | `scripts/check_utilization.tcl` on the placed database of the first full pass |
+| clk_mc setup at SS, 5% OCV | WNS at least 0 ps | 0.0 ps after the tree; -216.6 ps over 642 endpoints routed and extracted (missed) | signoff slack check, first full pass |
+| Hold at SS and FF | WNS at least 0 ps | -106.6 ps at SS over 6 endpoints, -96.8 ps at FF over 107 (missed) | signoff slack check, first full pass |
+| Clock port skew | 50 ps clk_mc, 125 ps hclk | 112.3 ps and 156.2 ps at SS (missed) | signoff clocks check, first full pass |
+| Utilization | 52% | 52.08% placed, 57.97% final | `scripts/check_utilization.tcl`, first full pass |
 | Outline | 3:2 | 250.72 x 167.13 um | first full pass |
 | Placed instances | about 71,000 (corrected from the planned 50,000) | 70,783 (64,933 cells, 5,839 taps and end caps, 11 macros) | first full pass |
-| SLVT share | at most 25% of cells | 5.27% at placement, 5.13% after the tree | `scripts/check_vt.tcl` on the placed and clock-tree databases of the first full pass |
-| Port-register clock arrival | within 30 ps of the mean at SS and FF | worst 79.8 ps (clk_mc) and -208.5 ps (hclk) at SS, 475 problems at SS and 253 at FF (missed) | `scripts/clock_report.tcl` on the clock-tree database of the first full pass, placement parasitics |
-| Static IR drop | at most 2.4% at full load | 4.19% VDD, 5.89% VSS, on an estimated load (missed) | floorplan IR run |
-| Idle and quarter-load power | at most 15% and 40% of full load | not measured on a final netlist | `make check-power-ratios` |
-| Routing | no overflow, DRC and LVS clean | global routing: zero overflow after 14 rounds (962,279 um); detailed routing not part of this commit | first full pass |
+| SLVT share | at most 25% of cells | 5.27% placed, 5.13% final | `scripts/check_vt.tcl`, first full pass |
+| Scan shift | every chain | 16 chains shift their pattern back on the final netlist | `scripts/scan_shift.py`, first full pass |
+| Port-register clock arrival | within 30 ps of the mean at SS and FF | worst 112.3 ps (clk_mc) and -156.2 ps (hclk) at SS; 824 problems at SS, 636 at FF (missed) | `scripts/clock_report.tcl` on the final database with extracted parasitics |
+| Static IR drop | at most 2.4% at full load | not judged: the workload does not run on the final netlist; 4.19% VDD and 5.89% VSS in the floorplan IR run (missed) | signoff ir check, floorplan IR run |
+| Idle and quarter-load power | at most 15% and 40% of full load | not measured: the workload does not run on the final netlist | `make check-power-ratios` |
+| Routing | no overflow, DRC and LVS clean | zero overflow; 3 router markers at the abutting banks; LVS passed; M9.W.5 and M6.W.2 width markers on the grid (missed) | first full pass, signoff routing, lvs and drc checks |
 
 ## Open items
 
 Every miss is listed with its figure in `signoff/pending`. The main ones:
 
-- Detailed routing, the ECO stage, the final views, the GDS and the whole sign-off run of the
-  first full pass. Their figures will join the run record `runs/first-full-pass.rst`.
-- Timing. The clock stage meets setup at SS, but after global routing 150 endpoints miss by up to
-  138 ps (S2's bank uniform flags, the response register, a bank buffer's valid, a bank write
-  data pin and a leaf clock gate). The ECO stage on the routed database repairs on extracted
-  parasitics.
-- Hold. 13 endpoints after global routing, worst -87.4 ps at two walker registers and three
-  scan inputs of the compaction writer, on which the repair stops (RSZ-0064).
-- Clock arrivals (finding B2). The group balancing leaves port registers up to 80 ps from the
-  clk_mc mean and an hclk register 208 ps early at SS (`runs/reset-sync-fence.rst`).
-- IR drop on the floorplan grid, on an estimated load (`runs/floorplan-ir.rst`). The sign-off IR
-  check with the bump pads as sources needs the final layout.
-- Idle and quarter-load power on the final netlist (finding B4).
+- Function of the final netlist. The clock stage hung u_sum0's clock below a leaf gate; sign-off's
+  equivalence check named the pin and every gate-level run stopped. `flow/cts.tcl` now takes
+  feeds through buffers only, and `make eco-macro-clock` mends the routed database of this pass.
+  The RTL comparison's 9,062 differing registers are not yet separated from this fault.
+- Timing after routing. Setup misses by up to 217 ps on 642 endpoints at SS and hold by up to
+  107 ps; the ECO stage, which repairs on extracted parasitics, was left out of this pass for time.
+- Clocks. Port-register skew (finding B2) and clock slew at TT up to 216 ps.
+- Grid. The 6 um M9 straps break the deck's 2 um maximum width, and M6 has width markers, so the
+  straps must be split and the IR run repeated (finding B1).
+- Idle and quarter-load power and the sign-off IR drop need a working final netlist (finding B4).
+- Structure and crossings: constant outputs and unread inputs need [[allow]] entries with their
+  reasons; the crossing entries were added after the run and are not yet judged.
+- Electrical: slew at the leaf clock gates' SE pins on the scan_en tree, and 73 ports that meet
+  logic without a buffer.
 - Mutants: 28 of 30 caught. Two survivors were argued equivalent, and two more still survive: a
   bank buffer's drainable count, which only slows a one-bank stream below what the bench bounds,
   and the flush's result count, which the other flush conditions may cover.
@@ -73,6 +77,7 @@ Every miss is listed with its figure in `signoff/pending`. The main ones:
 |---|---|
 | `make synth floorplan pdn place` | Yosys synthesis and the OpenROAD stages, each saving its database under `build/tag_engine/` |
 | `make cts global_route route eco final gds` | the clock tree, global and detailed routing, the ECO stage on the routed database, filler and final views (database, DEF, netlist, SPEF), and the GDS |
+| `make eco-macro-clock` | the macro-clock ECO on the routed database (moves a macro clock hung below a leaf gate onto its root gate's tree); `make final FINAL_SOURCE=build/tag_engine/eco_macro_clock.odb` takes the final views from it |
 | `make handoff` | GDS, LEF abstract, timing models at SS, TT and FF, netlist, SPEF and SDC in `build/tag_engine/handoff/` |
 | `make ir` | static IR drop on the floorplan, fed at the bump pads |
 | `make check-floorplan` | utilization, keep-outs, pins, macro orientation, scan chains and layers of the placed design |
