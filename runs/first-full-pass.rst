@@ -136,3 +136,23 @@ failed, because the workload does not run on this netlist.
 
 ``runs/layout_final.png`` is the final layout with filler, drawn by
 ``scripts/layout_picture.py`` from the final DEF.
+
+Follow-up
+---------
+
+``flow/cts.tcl`` now takes a macro clock's feed candidates through buffers alone. A
+clock-stage run of that script on this pass's placement hung u_sum0 on
+``delaynet_128_clk_mc`` under the lookup root gate; it was not routed.
+
+``make eco-macro-clock`` on the routed database found the one bad hang and moved it::
+
+    ECO: macro_clock_5_0 moves from branch_delay_68_net below _102685_ to delaynet_120_clk_mc
+
+Its detailed routing stopped 15 minutes into the first iteration with an error on a net
+it had not touched::
+
+    [ERROR DRT-1231] Pin u_axi.ar_addr_q\[45\]$_DFFE_PP_/SE does not have access point
+
+The usual remedy, destroying that net's wires as well and routing again, has not been
+tried, so no mended final netlist exists yet, and the power, IR, gate-level and
+equivalence results of a working netlist are still to come.

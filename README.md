@@ -17,7 +17,8 @@ synthesis through detailed routing, the final views and the GDS, and a whole `si
 made on it (`runs/first-full-pass.rst`, figures in `runs/signoff.csv`). That run fails: u_sum0's
 clock had been hung below a leaf clock gate, so the final netlist does not work in gate-level
 simulation, and timing, clock skew and slew, the grid's M9 and M6 widths and other items miss.
-The clock stage and a macro-clock ECO now fix the hang. Open items are listed in
+The clock stage no longer makes such a hang; the ECO that moves it on the routed database has
+not yet run to its end. Open items are listed in
 `signoff/pending` and below.
 
 ## Targets and results
@@ -54,8 +55,11 @@ Every miss is listed with its figure in `signoff/pending`. The main ones:
 
 - Function of the final netlist. The clock stage hung u_sum0's clock below a leaf gate; sign-off's
   equivalence check named the pin and every gate-level run stopped. `flow/cts.tcl` now takes
-  feeds through buffers only, and `make eco-macro-clock` mends the routed database of this pass.
-  The RTL comparison's 9,062 differing registers are not yet separated from this fault.
+  feeds through buffers only (checked by a clock-stage rerun on the same placement, not routed).
+  `make eco-macro-clock`, which moves the hang on the routed database, stopped in detailed
+  routing with DRT-1231 (no access point for `u_axi.ar_addr_q[45]/SE`, a net it did not touch),
+  so no mended final netlist exists yet. The RTL comparison's 9,062 differing registers are not
+  yet separated from this fault.
 - Timing after routing. Setup misses by up to 217 ps on 642 endpoints at SS and hold by up to
   107 ps; the ECO stage, which repairs on extracted parasitics, was left out of this pass for time.
 - Clocks. Port-register skew (finding B2) and clock slew at TT up to 216 ps.
@@ -77,7 +81,7 @@ Every miss is listed with its figure in `signoff/pending`. The main ones:
 |---|---|
 | `make synth floorplan pdn place` | Yosys synthesis and the OpenROAD stages, each saving its database under `build/tag_engine/` |
 | `make cts global_route route eco final gds` | the clock tree, global and detailed routing, the ECO stage on the routed database, filler and final views (database, DEF, netlist, SPEF), and the GDS |
-| `make eco-macro-clock` | the macro-clock ECO on the routed database (moves a macro clock hung below a leaf gate onto its root gate's tree); `make final FINAL_SOURCE=build/tag_engine/eco_macro_clock.odb` takes the final views from it |
+| `make eco-macro-clock` | the macro-clock ECO on the routed database (moves a macro clock hung below a leaf gate onto its root gate's tree); `make final FINAL_SOURCE=build/tag_engine/eco_macro_clock.odb` takes the final views from it. Its one run so far stopped with DRT-1231 |
 | `make handoff` | GDS, LEF abstract, timing models at SS, TT and FF, netlist, SPEF and SDC in `build/tag_engine/handoff/` |
 | `make ir` | static IR drop on the floorplan, fed at the bump pads |
 | `make check-floorplan` | utilization, keep-outs, pins, macro orientation, scan chains and layers of the placed design |
