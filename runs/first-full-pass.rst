@@ -142,7 +142,10 @@ Follow-up
 
 ``flow/cts.tcl`` now takes a macro clock's feed candidates through buffers alone. A
 clock-stage run of that script on this pass's placement hung u_sum0 on
-``delaynet_128_clk_mc`` under the lookup root gate; it was not routed.
+``delaynet_128_clk_mc`` under the lookup root gate, and a trace of that database found all
+13 macro-clock hangs reaching a root gate through buffers alone. Its timing matched the
+pass's own clock stage (setup 0.0 ps, hold -108.7 ps over 380 endpoints). It was not
+routed.
 
 ``make eco-macro-clock`` on the routed database found the one bad hang and moved it::
 
