@@ -73,6 +73,19 @@ if {![dict size $touched]} {
     puts "ECO: every macro clock hangs on a root gate's tree"
 }
 
+# The router stopped on these pins (DRT-1231, no access point) although their nets were not
+# touched, so their nets lose their wires too
+set reroute_pins [list {u_axi.ar_addr_q\[45\]$_DFFE_PP_/SE}]
+foreach pin_name $reroute_pins {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        error "no pin $pin_name"
+    }
+    set net [$iterm getNet]
+    puts "ECO: [$net getName] is routed again for $pin_name"
+    dict set touched [$net getName] $net
+}
+
 # The touched nets are routed again
 foreach net [dict values $touched] {
     set wire [$net getWire]
