@@ -33,7 +33,8 @@ puts "Macro clock pins taken off the tree: [llength $macro_clocks]"
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_sink_cluster \
-    -sink_clustering_max_diameter $clock_sink_diameter -balance_levels -apply_ndr none -repair_clock_nets
+    -sink_clustering_max_diameter $clock_sink_diameter -distance_between_buffers $clock_buffer_distance \
+    -balance_levels -apply_ndr none -repair_clock_nets
 detailed_placement
 
 # Late rising arrival of a clock pin at the slow corner, in ps. The worst arrival path can be one
@@ -457,6 +458,8 @@ foreach entry $corrected {
 global_connect
 detailed_placement
 puts "Macro clock pins hung on their group trees: $hung"
+repair_clock_nets -max_wire_length $clock_max_wire
+detailed_placement
 write_db $build/cts_tree.odb
 
 # Budgets now count from the built tree
@@ -475,7 +478,9 @@ foreach entry $macro_clocks {
 report_clock_skew
 report_clock_latency
 
-# Repair
+# Repair: slew and load first, scan_en's tree included, as the tree moved its loads
+repair_design_with_scan_enable
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

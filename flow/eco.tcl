@@ -37,7 +37,7 @@ proc snapshot {} {
 set before [snapshot]
 
 global_route -start_incremental
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -113,19 +113,19 @@ put_macro $stg1 $stg1_x 0 R0
 set bank_east [expr {min($walk0_x, $stg0_x) - $east_logic}]
 set tb1_x [expr {$bank_east - $bank_width}]
 set tb0_x [expr {$tb1_x - $tag_block_channel - $bank_width}]
-set bank_y [expr {($core_height - 2 * $bank_height) / 2}]
+set bank_y [expr {($core_height - 2 * $bank_height - $stack_gap) / 2}]
 set middle [expr {$tb0_x - $sum1_x - $sum_width}]
 if {$middle < $clock_bank_size + 2 * $halo_x + 2} {
     error "the core is [format %.1f $core_width] um wide, too narrow for the macro rows: [format %.1f $middle] um between summary and banks"
 }
-put_macro $tb0 $tb0_x [expr {$bank_y + $bank_height}] MY
-put_macro $tb1 $tb1_x [expr {$bank_y + $bank_height}] R0
+put_macro $tb0 $tb0_x [expr {$bank_y + $bank_height + $stack_gap}] MY
+put_macro $tb1 $tb1_x [expr {$bank_y + $bank_height + $stack_gap}] R0
 put_macro $tb2 $tb0_x $bank_y MY
 put_macro $tb3 $tb1_x $bank_y R0
 
 # Block tag array on top of the western banks, its pins facing the tracking entries
 set middle_west [expr {$sum1_x + $sum_width}]
-put_macro $tbtag $tb0_x [expr {$bank_y + 2 * $bank_height}] R0
+put_macro $tbtag $tb0_x [expr {$bank_y + 2 * $bank_height + 2 * $stack_gap}] R0
 
 # A macro sits in R0 or MY on a core edge or far enough from it that the rows beside it keep their taps
 foreach inst [list $sum0 $sum1 $tbtag $tb0 $tb1 $tb2 $tb3 $walk0 $walk1 $stg0 $stg1] {

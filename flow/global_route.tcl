@@ -29,7 +29,7 @@ estimate_parasitics -global_routing
 report_clock_slack global_route
 
 # Repair on the routed estimate, with the touched nets routed again
-repair_design
+repair_design_with_scan_enable
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair_design.rpt

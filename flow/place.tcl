@@ -93,6 +93,9 @@ foreach stripe $east_stripes {
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
 set_max_fanout $scan_enable_fanout [get_ports $scan_enable_port]
+# Every input and output port meets one buffer beside its pin before any logic: on the first full pass,
+# 73 ports met logic directly
+buffer_ports -inputs -outputs
 repair_design
 read_constraints constraints/func.sdc
 

@@ -1,3 +1,5 @@
+# Procedures that the stages from the clock tree on share
+
 # Slack summary by clock, over every corner loaded, for the stage logs and run records
 
 proc report_clock_slack {stage} {
@@ -17,4 +19,15 @@ proc report_clock_slack {stage} {
                 $stage $clock $kind $worst $total $count]
         }
     }
+}
+
+# Design repair with scan_en's buffer tree in it. The functional mode's case analysis holds scan_en
+# constant, which hides its net from the repair, and the clock tree and later repairs move the clock
+# gates whose SE pins it feeds: on the first full pass, repair without it left 671 ps of slew there.
+proc repair_design_with_scan_enable {} {
+    set port [get_ports $::scan_enable_port]
+    unset_case_analysis $port
+    set_max_fanout $::scan_enable_fanout $port
+    repair_design
+    set_case_analysis 0 $port
 }

@@ -2,7 +2,7 @@
 
 set design tag_engine
 set platform $::env(FLOW_HOME)/platforms/asap7
-set threads 6
+set threads 8
 
 # Cell libraries of one flavour at one corner (SS, TT or FF), primary Vt first
 set vt_flavours {RVT LVT SLVT}

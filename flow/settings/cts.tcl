@@ -6,8 +6,14 @@ set clock_wire_layer M5
 # Tree buffers, low Vt for a short insertion delay
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_sink_cluster 30
-set clock_sink_diameter 60
+# Clusters of up to 20 sinks within 30 um, and no buffer further than 40 um from the next: with 30
+# sinks within 60 um, the first full pass's leaf nets reached 215 ps of slew at TT against 60, worst
+# where one buffer fed sinks spread over 150 um
+set clock_sink_cluster 20
+set clock_sink_diameter 30
+set clock_buffer_distance 40
+# Clock wires longer than this get buffers once every clock pin is on the tree, in um
+set clock_max_wire 60
 
 # Group and branch balancing after the tree: one step is a delay buffer at SS, in ps
 set branch_delay_buffer BUFx4_ASAP7_75t_L

@@ -15,6 +15,9 @@ set summary_channel 18.0
 # The bank channel carries the 1,024-bit merge to four macros' pins; at 28 um the trial routing
 # overflowed there by up to 10 tracks a tile
 set tag_block_channel 40.0
+# Stacked macros stand apart by this much: abutting, the first full pass's router left M4 spacing
+# faults between the pins near one macro's top edge and the next one's bottom edge
+set stack_gap 0.96
 set walk_channel 5.8
 set stage_channel 5.8
 set east_logic 5.8

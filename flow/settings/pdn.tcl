@@ -15,14 +15,16 @@ set m6_spacing 0.096
 set m6_pitch 5.4
 set m6_offset 0.513
 
-# Upper straps, sized by the IR run on the floorplan. M8 is at its widest; M9 pairs sit under every
-# bump column and halfway between columns.
+# Upper straps, sized by the IR run on the floorplan. M8 is at its widest. The deck allows M9 up to
+# 2 um wide (M9.W.5), and the 6 um straps that the IR run asked for gave way to a mesh of narrower
+# VDD and VSS straps in turn, of which each 16 um pad covers at least two of its own net.
 set m8_width 2.0
 set m8_spacing 2.0
 set m8_pitch 8.0
 set m8_offset 2.0
-set m9_width 6.0
-set m9_gap 2.0
+set m9_width 1.6
+set m9_gap 1.2
+set m9_straps_per_net 2
 
 # Bumps from the die origin: VDD where i + j is even, VSS where odd
 set bump_pitch 50.0
@@ -31,6 +33,9 @@ set pad_size 16.0
 
 # Cut pitches that keep the stacked vias apart as the rules ask
 set m5_m8_cut_pitch 0.078
+# Rows of cuts in the M5 to M8 stacks: the M6 landing of a stack under a 2 um M8 strap was 1.93 um
+# tall, and the deck allows M6 no more than 0.64 um across its direction (M6.W.2)
+set m5_m8_max_rows 6
 set m8_m9_cut_pitch 0.114
 
 # Sheet resistance in ohm per square and via resistance in ohm per cut, for the drop analysis
