@@ -782,13 +782,15 @@ All SRAM pins are on the macro's left edge on M4, so each pair faces a common ch
 sum0 is mirrored and faces sum1 across the channel that holds the way compare and
 select. The four banks form a 2 by 2 cluster whose left column is mirrored, so all four
 face a central channel with the bank read mux, the granule select and the 1,024-bit
-merge. The tracking entries sit between the summary pair and the cluster, because
+merge. The banks of a column, and tbtag above the western column, stand 0.96 um apart
+rather than abutting, because the router left M4 spacing faults between the pins near
+one macro's top edge and the next macro's bottom edge. The tracking entries sit between the summary pair and the cluster, because
 their page compare is on the lookup path, with the gate bank, wake logic and reset
 synchroniser in a 12 um fence beside them. During global placement the rows east of
 the banks are partly blocked (see the run record on routing congestion at placement),
 so that the lookup and bank-buffer logic stays in the central channel and around the
-cluster rather than crossing the eastern banks. The AXI manager is on the east edge, with one register slice on each path between
-it and the entries.
+cluster rather than crossing the eastern banks. The AXI manager is on the east edge,
+with one register slice on each path between it and the entries.
 
 ============  =====================  ==========  ===========  ======================
 Instance      Macro                  Size (um)   Orientation  Clock group
@@ -811,11 +813,15 @@ Power grid and IR drop
 ----------------------
 
 Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rails
-along the rows, M5 and M6 straps, and wide M8 and M9 straps. Bumps sit on a 50 um grid
-at (25 + 50i, 25 + 50j) um from the die origin, in a checkerboard with VDD where i + j
-is even and VSS where it is odd. Every bump column therefore carries both nets, and
-each column has a VDD and a VSS strap on M9 side by side. Each bump is a 16 um pad that
-lands only on the strap of its own net, and the IR analysis feeds each net at its pads.
+along the rows, M5 and M6 straps, wide M8 straps and an M9 mesh. Bumps sit on a 50 um
+grid at (25 + 50i, 25 + 50j) um from the die origin, in a checkerboard with VDD where
+i + j is even and VSS where it is odd. Every bump column therefore carries both nets.
+M9 is a mesh of 1.6 um straps, VDD and VSS in turn at a 2.8 um pitch, because the
+rules allow M9 no wider than 2 um and want 1 um between wide straps. Each bump is a
+16 um pad that lands on the two or three straps of its own net lying wholly under it,
+and the IR analysis feeds each net at three points along each of those straps. The
+stacks from M5 to M8 have at most six rows of cuts, which keeps their M6 landings
+within the 0.64 um that the rules allow across M6.
 
 The limit is 3% of the 0.7 V supply at 1.25 times full-load power. Static drop is
 linear in current, so this is 2.4% at full-load power, which is the figure checked.
