@@ -47,6 +47,8 @@ rsp_status  out  2      clk_mc  450 ps  0 ok, 1 untagged or disabled, 2 address 
                                         request error, 3 table error
 ==========  ===  =====  ======  ======  ================================================
 
+A tag covers a 16-byte granule, so req_addr[3:0] is ignored.
+
 AXI4 manager (east)
 ~~~~~~~~~~~~~~~~~~~
 
@@ -85,7 +87,12 @@ axi_rready                     out  1      read ready
 =============================  ===  =====  ==============================================
 
 The size, burst and lock outputs never change. The cache, protection and QoS outputs
-come from the AXI_ATTR register.
+come from the AXI_ATTR register. Every transaction starts on a 32-byte boundary within
+PA[45:0], so bits 4:0 and 47:46 of axi_awaddr and axi_araddr are always 0, and bits 7:2
+of axi_awlen and axi_arlen are always 0. With the 8 tracking entries built, axi_arid is
+below 8 and axi_awid runs from 32 to 47 (see AXI transactions), so axi_arid[5:3] and
+axi_awid[4] are always 0 and axi_awid[5] is always 1. Only bit 1 of axi_bresp and
+axi_rresp is read.
 
 AHB-Lite subordinate (north)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -342,7 +349,9 @@ Registers
 ---------
 
 All registers are 32 bits wide at word addresses in a 4 KB space. Fields not listed
-read 0 and ignore writes.
+read 0 and ignore writes. No writable field lies in bits 18:16, so ahb_hwdata[18:16] is
+never read. Bit 17 of every register reads 0, the ID value included, so ahb_hrdata[17]
+is always 0.
 
 .. list-table::
    :header-rows: 1
@@ -394,9 +403,9 @@ Access rules
 ~~~~~~~~~~~~
 
 A transfer is taken in its address phase when ahb_hsel, ahb_hready and ahb_htrans[1]
-are 1. IDLE and BUSY transfers get a zero-wait OKAY and have no effect. Every register
-access is completed with zero wait states. These get the two-cycle ERROR response and
-change nothing:
+are 1. IDLE and BUSY transfers get a zero-wait OKAY and have no effect. SEQ is handled
+as NONSEQ, so ahb_htrans[0] is ignored. Every register access is completed with zero
+wait states. These get the two-cycle ERROR response and change nothing:
 
 * ahb_hsize other than 2, or ahb_haddr[1:0] not 0,
 * an offset that is not in the table,

@@ -66,8 +66,9 @@ Every miss is listed with its figure in `signoff/pending`. The main ones:
 - Grid. The 6 um M9 straps break the deck's 2 um maximum width, and M6 has width markers, so the
   straps must be split and the IR run repeated (finding B1).
 - Idle and quarter-load power and the sign-off IR drop need a working final netlist (finding B4).
-- Structure and crossings: constant outputs and unread inputs need [[allow]] entries with their
-  reasons; the crossing entries were added after the run and are not yet judged.
+- Crossings. The crossing entries were added after the run and are not yet judged. The
+  structure check passes on the same final netlist now that its 44 constant outputs and 10
+  unread inputs are listed with their reasons from the interface.
 - Electrical: slew at the leaf clock gates' SE pins on the scan_en tree, and 73 ports that meet
   logic without a buffer.
 - Mutants: 28 of 30 caught. Two survivors were argued equivalent, and two more still survive: a
