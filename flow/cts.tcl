@@ -458,6 +458,7 @@ foreach entry $corrected {
 global_connect
 detailed_placement
 puts "Macro clock pins hung on their group trees: $hung"
+estimate_parasitics -placement
 repair_clock_nets -max_wire_length $clock_max_wire
 detailed_placement
 write_db $build/cts_tree.odb
