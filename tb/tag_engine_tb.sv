@@ -746,6 +746,13 @@ module tag_engine_tb;
     end
   endtask
 
+  // STATUS.drained may rise only after every AXI transaction has had its response
+  function automatic void expect_axi_closed(string when);
+    if (!u_memory.idle())
+      fail($sformatf("STATUS showed drained %s with %0d reads, %0d writes and %0d write responses open", when,
+                     u_memory.reads.size(), u_memory.writes.size(), u_memory.responses.size()));
+  endfunction
+
   task automatic settle_attributes();
     foreach (attributes_allowed[i])
       attributes_allowed[i] = attributes_allowed[0];
@@ -982,6 +989,7 @@ module tag_engine_tb;
     end
     ahb_write(REG_CTRL, 32'd0);
     wait_status(32'h3, 32'h1, 2000, "drained after disable");
+    expect_axi_closed("after a disable");
     drained_watch = 1'b1;
     if (busy_port) begin
       stop_feeding();
@@ -1018,6 +1026,38 @@ module tag_engine_tb;
     poke_block(page, random_block());
     set(page, $urandom_range(0, 255), 4'($urandom()));
     disable_and_verify($sformatf("after a flush of slot %0d alone", slot), 1'b1);
+  endtask
+
+  task automatic release_response(longint unsigned address, int hold_cycles);
+    bit found;
+    wait_memory(1'b1, address, 20000, found);
+    if (!found)
+      fail($sformatf("the block at %h was never written back", address));
+    cycles(hold_cycles);
+    u_memory.hold_b_address = '1;
+  endtask
+
+  // The block is cached before its one set, so the set's row is the only entry of the bank 0
+  // write buffer when the disable comes. The response to the write-back, the last one of the
+  // flush, is held for 600 cycles after the write, far longer than the sweep.
+  task automatic flush_held_response(bit [5:0] slot);
+    bit [33:0] page;
+    bit [1023:0] tags;
+    int unsigned granule;
+    enable_engine();
+    page = page_number(R_B, 'h24900 + slot);
+    poke_block(page, random_block());
+    check(page, 200);
+    wait_quiet(32);
+    granule = $urandom_range(0, 63);
+    tags = model.peek_tags(page);
+    set(page, granule, other_tag(tags[4*granule +: 4]));
+    wait_answered();
+    u_memory.hold_b_address = block_address(page);
+    fork
+      release_response(block_address(page), 600);
+    join_none
+    disable_and_verify($sformatf("after a flush of slot %0d with its write response held", slot));
   endtask
 
   task automatic expect_disabled_answers(int count);
@@ -1294,6 +1334,7 @@ module tag_engine_tb;
     // flushes whose only dirty block sits in the last or the first block slot
     flush_one_slot(6'd63);
     flush_one_slot(6'd0);
+    flush_held_response(6'd63);
   endtask
 
   // rst_mc_n alone in mid-traffic
@@ -1477,6 +1518,7 @@ module tag_engine_tb;
 
     // the engine finishes with its old base, writes back, sweeps, and reports drained
     wait_status(32'h3, 32'h1, 3000, "drained after hresetn");
+    expect_axi_closed("after hresetn");
     drained_watch = 1'b1;
     stop_feeding();
     wait_answered();
