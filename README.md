@@ -35,7 +35,7 @@ The flow figures come from the first full pass on commit 127bb8c (RTL of 1434a6c
 | Bench runs on RTL | all pass | 12 of 12 | signoff bench check |
 | Bench runs on the final netlist | all pass | 0 of 12: no responses (missed, u_sum0 clock) | signoff gatesim check, first full pass |
 | Coverage on RTL | 90% of lines and branches | passed (3 of 3 items) | signoff coverage check |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% of 30, 90% of 20 in control | signoff mutants check |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% of 30, 90% of 20 in control | signoff mutants check, `--only bench,coverage,mutants` on the bench of commit bfaa9e7 |
 | clk_mc setup at SS, 5% OCV | WNS at least 0 ps | 0.0 ps after the tree; -216.6 ps over 642 endpoints routed and extracted (missed) | signoff slack check, first full pass |
 | Hold at SS and FF | WNS at least 0 ps | -106.6 ps at SS over 6 endpoints, -96.8 ps at FF over 107 (missed) | signoff slack check, first full pass |
 | Clock port skew | 50 ps clk_mc, 125 ps hclk | 112.3 ps and 156.2 ps at SS (missed) | signoff clocks check, first full pass |
@@ -71,9 +71,9 @@ Every miss is listed with its figure in `signoff/pending`. The main ones:
   interface (runs with --only, not yet part of a whole run).
 - Electrical: slew at the leaf clock gates' SE pins on the scan_en tree, and 73 ports that meet
   logic without a buffer.
-- Mutants: 28 of 30 caught. Two survivors were argued equivalent, and two more still survive: a
-  bank buffer's drainable count, which only slows a one-bank stream below what the bench bounds,
-  and the flush's result count, which the other flush conditions may cover.
+- Mutants: 29 of 30 and 18 of 20 in control caught. The three survivors (the reset value of the
+  clk_mc copy of L1BASE, the flush's result count and a level-1 read error that marks the base
+  known) are argued equivalent in `signoff/pending`, since the check's own proofs left them undecided.
 - Hand-off views (`make handoff`) have not been produced.
 
 ## Using the repository
