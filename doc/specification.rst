@@ -784,13 +784,14 @@ select. The four banks form a 2 by 2 cluster whose left column is mirrored, so a
 face a central channel with the bank read mux, the granule select and the 1,024-bit
 merge. The banks of a column, and tbtag above the western column, stand 0.96 um apart
 rather than abutting, because the router left M4 spacing faults between the pins near
-one macro's top edge and the next macro's bottom edge. The tracking entries sit between the summary pair and the cluster, because
-their page compare is on the lookup path, with the gate bank, wake logic and reset
-synchroniser in a 12 um fence beside them. During global placement the rows east of
-the banks are partly blocked (see the run record on routing congestion at placement),
-so that the lookup and bank-buffer logic stays in the central channel and around the
-cluster rather than crossing the eastern banks. The AXI manager is on the east edge,
-with one register slice on each path between it and the entries.
+one macro's top edge and the next macro's bottom edge. The tracking entries sit between
+the summary pair and the cluster, because their page compare is on the lookup path,
+with the gate bank, wake logic and reset synchroniser in a 12 um fence beside them.
+During global placement the rows east of the banks are partly blocked (see the run
+record on routing congestion at placement), so that the lookup and bank-buffer logic
+stays in the central channel and around the cluster rather than crossing the eastern
+banks. The AXI manager is on the east edge, with one register slice on each path
+between it and the entries.
 
 ============  =====================  ==========  ===========  ======================
 Instance      Macro                  Size (um)   Orientation  Clock group
