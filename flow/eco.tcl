@@ -11,6 +11,7 @@ read_db $build/routed.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
 set_dont_use [concat $dont_use $place_dont_use]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
