@@ -31,6 +31,34 @@ set macro_clock_base 30
 set macro_clock_per_um 0.4
 set macro_clock_step 20
 
+# Clock pin slew after the tree, in ps at SS on the kit's average clock wire: the sign-off limit is
+# 60 at TT, and routed leaf nets came out slower than this estimate
+set clock_slew_target 50
+set clock_slew_rounds 4
+set clock_slew_buffer BUFx12f_ASAP7_75t_L
+set clock_slew_largest BUFx16f
+
+# Port registers sit on their own leaf buffers where their leaf is off the clock's mean arrival by
+# more than the tolerance, in ps at SS or FF. Delays are estimates at SS for the first choice, whose
+# error is learnt and corrected from the timing; a delay buffer costs about 0.6 as much at FF.
+set port_register_ports {^(req|rsp|axi|ahb)_}
+set port_tolerance 8
+set port_feed_reach 150
+set port_leaf_split 12
+set port_leaf_small BUFx8_ASAP7_75t_L
+set port_leaf_large BUFx12f_ASAP7_75t_L
+set port_tap_distance 15
+set port_tap_spacing 40
+set port_tap_buffer BUFx8_ASAP7_75t_L
+set port_tap_delay 30
+set port_delay_buffer BUFx2_ASAP7_75t_L
+set port_leaf_delay 30
+set port_wire_delay 0.3
+set port_delay_step 22
+set port_fast_ratio 0.58
+set port_chain_limit 16
+set port_corrections 2
+
 # Repair margins in ps
 set setup_margin 0
 set hold_margin 15
