@@ -121,3 +121,14 @@ The bench and mutant results come from signoff's function checks, which record t
      - 3 router markers; 203 M6.W.2 and 19 M9.W.5 deck markers
      - 70,783 placed instances; 560,837 with filler
      - 23,254 (58%)
+
+   * - :doc:`clock-port-leaves`
+     - 1434a6c
+     - clock tree with setup and hold repair
+     - -0.9
+     - -0.001
+     - -102.5 ps after 226 hold buffers
+     - none run
+     - none run
+     - 94,391 instances
+     - 23,323 (58%)
