@@ -897,6 +897,14 @@ for {set round 1} {$round <= $port_corrections} {incr round} {
     sta::worst_slack_cmd max
     puts "Port register leaves hung: [llength $hangs], correction $round changed $moved"
 }
+
+# The port leaves stay where they were measured. Legalized again after repair, one hclk chain of
+# nine delay buffers spread out and its registers came 10 ps later.
+foreach inst [$block getInsts] {
+    if {[string match port_clock_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 set_wire_rc -clock -layer $clock_wire_layer
 write_db $build/cts_tree.odb
 

@@ -65,11 +65,14 @@ The new steps added 257 slew buffers and 331 port-leaf buffers, repeaters and de
 buffers on 88 leaves. They took about six minutes, timed in a separate session on the
 same tree.
 
-On the tree before repair, the hclk registers were within 18.0 ps at SS. The legalization
-after repair spread one hclk leaf's chain of nine delay buffers, and four registers came
-31.5 ps from the mean, so the clock report fails on hclk at SS. The early leaves on the
-ungated clk_mc branch and on hclk also come out about 20 ps early at FF when they are on
-time at SS, because a delay buffer gains only 0.58 as much at FF as at SS.
+In this run the legalization after repair spread one hclk leaf's chain of nine delay
+buffers, and four registers came 31.5 ps from the mean, so the clock report failed on hclk
+at SS. The port leaves are now fixed in place once measured. A third run with that gave
+the same timing, and at SS and FF the figures of the tree before repair: clk_mc 21.6 and
+-21.5 ps, hclk 18.0 and -24.5 ps, with the clock report passing at both.
+
+The early leaves on the ungated clk_mc branch and on hclk come out about 20 ps early at FF
+when they are on time at SS, because a delay buffer gains only 0.58 as much at FF as at SS.
 
 Not checked
 -----------
