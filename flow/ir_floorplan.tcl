@@ -22,6 +22,9 @@ detailed_placement
 
 # Full-load activity: walks and compaction keep most units busy. With no tree yet, each clock gate drives its whole
 # clock load from one point; that power goes to the flops instead, with a share for the tree's buffers.
+# analyze_power_grid adds a power given by set_inst_power to the one that it computes itself from the same
+# activity, so the figures given here are changes to that: the clock share on each flop, the clock gates'
+# own power taken off, and each macro brought to its estimate.
 set_power_activity -global -activity $full_load_activity
 set scene [sta::cmd_scene]
 set cell_watts 0.0
@@ -31,28 +34,26 @@ set flops {}
 foreach inst [sta::network_leaf_instances] {
     set db_inst [sta::sta_to_db_inst $inst]
     set master [$db_inst getMaster]
+    set watts [lindex [sta::instance_power $inst $scene] 3]
     if {[$master isBlock]} {
-        psm::set_inst_power $db_inst $scene $macro_watts
+        psm::set_inst_power $db_inst $scene [expr {$macro_watts - $watts}]
         incr macro_count
         continue
     }
-    set watts [lindex [sta::instance_power $inst $scene] 3]
     if {[string match ICG* [$master getName]]} {
-        psm::set_inst_power $db_inst $scene 0.0
+        psm::set_inst_power $db_inst $scene [expr {-$watts}]
         set clock_watts [expr {$clock_watts + $watts}]
         continue
     }
     if {[$master isSequential]} {
-        lappend flops [list $db_inst $watts]
+        lappend flops $db_inst
     }
-    psm::set_inst_power $db_inst $scene $watts
     set cell_watts [expr {$cell_watts + $watts}]
 }
 set clock_watts [expr {$clock_watts * (1.0 + $clock_tree_share)}]
 set share [expr {$clock_watts / [llength $flops]}]
-foreach flop $flops {
-    lassign $flop db_inst watts
-    psm::set_inst_power $db_inst $scene [expr {$watts + $share}]
+foreach db_inst $flops {
+    psm::set_inst_power $db_inst $scene $share
 }
 set cell_watts [expr {$cell_watts + $clock_watts}]
 
@@ -67,7 +68,8 @@ set_pdnsim_net_voltage -net VSS -voltage 0
 set report [open $build/ir_floorplan.rpt w]
 puts $report [format "Power: cells %.2f mW, of which clock %.2f mW spread over %d flops, and %d macros at %.1f mW" \
     [expr {$cell_watts * 1e3}] [expr {$clock_watts * 1e3}] [llength $flops] $macro_count [expr {$macro_watts * 1e3}]]
-puts $report "Straps: M8 $m8_width um every $m8_pitch um, M9 $m9_width um pairs under the bump columns"
+puts $report [format "Straps: M8 %.1f um every %.1f um, M9 %.1f um every %.1f um, VDD and VSS in turn" \
+    $m8_width [expr {$m8_pitch / 2}] $m9_width [expr {$m9_width + $m9_gap}]]
 set worst 0.0
 foreach {net reference} [list VDD $supply_volts VSS 0.0] {
     analyze_power_grid -net $net -voltage_file $build/ir_floorplan_$net.csv
