@@ -80,8 +80,8 @@ Bumps and power
 Bumps sit on a 50 um grid over the block at (25 + 50i, 25 + 50j) um from the die
 origin, in a checkerboard with VDD where i + j is even and VSS where it is odd. Each
 bump is a 16 um pad that lands only on the M9 straps of its own net (the block's M9 is
-a mesh of 1.6 um VDD and VSS straps in turn, so each pad covers two or three of its own
-net's straps). The chip places
+a mesh of 2 um VDD and VSS straps in turn at a 3 um pitch, so each pad covers two or
+three of its own net's straps). The chip places
 the block so that this grid falls on its own bump pitch. For the planned die of about
 245 by 163 um the map is as follows.
 

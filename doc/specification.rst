@@ -813,15 +813,17 @@ Power grid and IR drop
 ----------------------
 
 Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rails
-along the rows, M5 and M6 straps, wide M8 straps and an M9 mesh. Bumps sit on a 50 um
+along the rows, M5 and M6 straps, and M8 and M9 meshes. Bumps sit on a 50 um
 grid at (25 + 50i, 25 + 50j) um from the die origin, in a checkerboard with VDD where
 i + j is even and VSS where it is odd. Every bump column therefore carries both nets.
-M9 is a mesh of 1.6 um straps, VDD and VSS in turn at a 2.8 um pitch, because the
-rules allow M9 no wider than 2 um and want 1 um between wide straps. Each bump is a
-16 um pad that lands on the two or three straps of its own net lying wholly under it,
-and the IR analysis feeds each net at three points along each of those straps. The
-stacks from M5 to M8 have at most six rows of cuts, which keeps their M6 landings
-within the 0.64 um that the rules allow across M6.
+M8 and M9 are meshes of 2 um straps, VDD and VSS in turn at a 3 um pitch, because the
+rules allow neither layer wider than 2 um and want 1 um between wide straps. Each bump
+is a 16 um pad that lands on the two or three M9 straps of its own net lying wholly
+under it, and the IR analysis feeds each net at three points along each of those
+straps. Every M5 strap joins every M8 strap of its net through a stacked via. The
+stacks have at most six rows of cuts, which keeps their M6 landings within the
+0.64 um that the rules allow across M6, and the M6 straps run in the gaps between
+the M8 straps, clear of those landings.
 
 The limit is 3% of the 0.7 V supply at 1.25 times full-load power. Static drop is
 linear in current, so this is 2.4% at full-load power, which is the figure checked.

@@ -47,6 +47,16 @@ ideal clocks before the tree. Area is standard-cell area by Liberty, without mac
      - none run
      - 70,729
      - 9,730
+   * - :doc:`grid-ir`
+     - 1434a6c
+     - power grid and a trial placement
+     - not timed
+     - not timed
+     - not timed
+     - none run
+     - kit deck on the grid shapes alone, no new marker
+     - 70,591
+     - not counted
 
    * - :doc:`clock-tree`
      - d6e7b68

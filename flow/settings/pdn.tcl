@@ -11,20 +11,23 @@ set m5_spacing 0.144
 set m5_pitch 5.4
 set m5_offset 0.30
 set m6_width 0.288
-set m6_spacing 0.096
-set m6_pitch 5.4
-set m6_offset 0.513
 
-# Upper straps, sized by the IR run on the floorplan. M8 is at its widest. The deck allows M9 up to
-# 2 um wide (M9.W.5), and the 6 um straps that the IR run asked for gave way to a mesh of narrower
-# VDD and VSS straps in turn, of which each 16 um pad covers at least two of its own net.
+# Upper straps, sized by the IR run on the floorplan. M8 and M9 are at the deck's widest (2 um, M8.W.5
+# and M9.W.5) with its 1 um spacing between wide straps, so both make a mesh of VDD and VSS straps in
+# turn. Each 16 um pad covers at least two M9 straps of its own net.
 set m8_width 2.0
-set m8_spacing 2.0
-set m8_pitch 8.0
+set m8_spacing 1.0
+set m8_pitch 6.0
 set m8_offset 2.0
-set m9_width 1.6
-set m9_gap 1.2
+set m9_width 2.0
+set m9_gap 1.0
 set m9_straps_per_net 2
+
+# M6 straps run in the gaps between the M8 straps, one net in each gap. Where an M6 strap ran under an
+# M8 strap, pdngen left out the stacks from M5 to that M8 strap, and every second M8 strap had none.
+set m6_pitch $m8_pitch
+set m6_spacing [expr {$m8_pitch / 2 - $m6_width}]
+set m6_offset [expr {$m8_offset + $m8_width / 2 + $m8_spacing / 2}]
 
 # Bumps from the die origin: VDD where i + j is even, VSS where odd
 set bump_pitch 50.0

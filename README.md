@@ -45,7 +45,7 @@ The flow figures come from the first full pass on commit 127bb8c (RTL of 1434a6c
 | SLVT share | at most 25% of cells | 5.27% placed, 5.13% final | `scripts/check_vt.tcl`, first full pass |
 | Scan shift | every chain | 16 chains shift their pattern back on the final netlist | `scripts/scan_shift.py`, first full pass |
 | Port-register clock arrival | within 30 ps of the mean at SS and FF | worst 112.3 ps (clk_mc) and -156.2 ps (hclk) at SS; 824 problems at SS, 636 at FF (missed) | `scripts/clock_report.tcl` on the final database with extracted parasitics |
-| Static IR drop | at most 2.4% at full load | not judged: the workload does not run on the final netlist; 4.19% VDD and 5.89% VSS in the floorplan IR run (missed) | signoff ir check, floorplan IR run |
+| Static IR drop | at most 2.4% at full load | not judged: the workload does not run on the final netlist; 1.20% VDD and 1.46% VSS in the floorplan IR run (an estimate) | signoff ir check, floorplan IR run |
 | Idle and quarter-load power | at most 15% and 40% of full load | not measured: the workload does not run on the final netlist | `make check-power-ratios` |
 | Routing | no overflow, DRC and LVS clean | zero overflow; 3 router markers at the abutting banks; LVS passed; M9.W.5 and M6.W.2 width markers on the grid (missed) | first full pass, signoff routing, lvs and drc checks |
 
@@ -63,8 +63,8 @@ Every miss is listed with its figure in `signoff/pending`. The main ones:
 - Timing after routing. Setup misses by up to 217 ps on 642 endpoints at SS and hold by up to
   107 ps; the ECO stage, which repairs on extracted parasitics, was left out of this pass for time.
 - Clocks. Port-register skew (finding B2) and clock slew at TT up to 216 ps.
-- Grid. The 6 um M9 straps break the deck's 2 um maximum width, and M6 has width markers, so the
-  straps must be split and the IR run repeated (finding B1).
+- Grid. The straps are now within the deck's widths and the floorplan IR run is within its limit,
+  but the sign-off drc and IR checks have not run on this grid (finding B1).
 - Idle and quarter-load power and the sign-off IR drop need a working final netlist (finding B4).
 - Crossings and structure pass on the first full pass's final netlist, with the crossings
   listed and the 44 constant outputs and 10 unread inputs given their reasons from the
