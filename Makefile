@@ -27,7 +27,7 @@ FINAL_SOURCE ?= $(BUILD)/eco.odb
 FINAL_INPUTS := $(FINAL_SOURCE) flow/finish.tcl flow/settings/route.tcl flow/settings/finish.tcl $(LIBRARIES)
 GDS_INPUTS := $(BUILD)/final.def flow/gds.sh flow/settings/common.tcl
 
-.PHONY: synth floorplan pdn place ir cts global_route route eco eco-macro-clock final gds check-floorplan check-floorplan-fails FORCE
+.PHONY: synth floorplan pdn place ir cts global_route route eco eco-macro-clock final gds check-floorplan check-floorplan-fails check-power-sources-fails FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -77,6 +77,7 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
 	BUILD_DIR=$(BUILD) timeout 1800 $(OPENROAD) flow/pdn.tcl > $(BUILD)/pdn.log 2>&1 \
 		|| { tail -30 $(BUILD)/pdn.log; exit 1; }
 	@grep -E "bump pads" $(BUILD)/pdn.log
+	python3 scripts/power_sources.py --check $(BUILD)/power_sources.txt signoff/tag_engine.toml
 
 $(BUILD)/placed.odb: $(BUILD)/place.inputs
 	BUILD_DIR=$(BUILD) timeout 5400 $(OPENROAD) flow/place.tcl > $(BUILD)/place.log 2>&1 \
@@ -139,6 +140,12 @@ handoff: $(BUILD)/final.gds $(BUILD)/final.odb
 check-floorplan: $(BUILD)/placed.odb
 	BUILD_DIR=$(BUILD) DATABASE=$(BUILD)/placed.odb timeout 900 $(OPENROAD) scripts/check_floorplan.tcl
 
+# The grid's feed points must be the sign-off configuration's: a listing of two points must fail
+check-power-sources-fails:
+	@if python3 scripts/power_sources.py --check tests/cases/power_sources_short.txt signoff/tag_engine.toml; then \
+		echo "the feed-point check passed a listing that is not the grid's"; exit 1; fi
+	@echo "the feed-point check caught the short listing"
+
 # The check must catch the faults that the case puts into a copy of the placed design
 check-floorplan-fails: $(BUILD)/placed.odb
 	@BUILD_DIR=$(BUILD) DATABASE=$(BUILD)/placed.odb FAULTS=tests/cases/floorplan_faults.tcl \
@@ -160,7 +167,7 @@ SIGNOFF_OUT ?= build/signoff
 
 # What CI runs: the function checks, the flow through placement with its checks, and early sign-off.
 # A failed flow stage stops the stages after it; every other part runs whatever failed before.
-CI_PARTS := signoff-function synth floorplan pdn place check-floorplan check-floorplan-fails signoff-early
+CI_PARTS := signoff-function synth floorplan pdn check-power-sources-fails place check-floorplan check-floorplan-fails signoff-early
 ci:
 	@passed=0; failed=0; for part in $(CI_PARTS); do \
 		echo "=== make $$part"; start=$$(date +%s); \
