@@ -57,7 +57,6 @@ ideal clocks before the tree. Area is standard-cell area by Liberty, without mac
      - kit deck on the grid shapes alone, no new marker
      - 70,591
      - not counted
-
    * - :doc:`clock-tree`
      - d6e7b68
      - clock tree (setup not repaired)
@@ -88,7 +87,6 @@ ideal clocks before the tree. Area is standard-cell area by Liberty, without mac
      - none run
      - 71,046 placed
      - 20,941
-
    * - :doc:`timing-work-cts`
      - 1434a6c
      - clock tree with setup and hold repair
@@ -99,8 +97,6 @@ ideal clocks before the tree. Area is standard-cell area by Liberty, without mac
      - none run
      - 80,531 standard cells
      - 22,539
-
-The bench and mutant results come from signoff's function checks, which record their own figures.
    * - :doc:`placement-congestion`
      - 1434a6c
      - clock tree with setup and hold repair; global routing stopped during repair
@@ -131,7 +127,6 @@ The bench and mutant results come from signoff's function checks, which record t
      - 3 router markers; 203 M6.W.2 and 19 M9.W.5 deck markers
      - 70,783 placed instances; 560,837 with filler
      - 23,254 (58%)
-
    * - :doc:`clock-port-leaves`
      - 1434a6c
      - clock tree with setup and hold repair
@@ -142,3 +137,18 @@ The bench and mutant results come from signoff's function checks, which record t
      - none run
      - 94,391 instances
      - 23,323 (58%)
+   * - :doc:`second-pass`
+     - 1434a6c
+     - detailed routing, final views, GDS and a whole sign-off run (SIGNOFF FAIL)
+     - -661.4 at placement, -56.1 after global-route repair, -164.8 routed and extracted
+     - -193.6 at placement, -25.4 routed and extracted
+     - -9.0 ps at SS, -23.4 ps at FF, shift -97.5 ps
+     - 0; 0 router markers after detailed routing
+     - no marker judged by the deck
+     - 71,441 placed instances
+     - 23,257 (58%)
+
+The bench and mutant results come from signoff's function checks, which record their own
+figures. Hold-buffer counts are the ones that the repair printed. The cell counts before and
+after it show that the clock stage's hold repair added about 17,000 cells on the
+reset-sync-fence run and on both full passes.

@@ -9,71 +9,73 @@ summaries, tag blocks and level-1 pointers in 11 SRAM macros, walks the table on
 uniformity, and is configured over AHB-Lite on the north edge. It is one flat block, `tag_engine`,
 in ASAP7 at 1.0 GHz.
 
-![Placed layout](runs/layout_placed.png)
+![Final layout of the second full pass](runs/layout_second_pass.png)
 
 The design is **not signed off**. The RTL is frozen at commit 1434a6c (see the specification's
-RTL freeze section), at a die of 250.72 by 167.13 um (41,903 um2). Its first full pass ran from
-synthesis through detailed routing, the final views and the GDS, and a whole `signoff run` was
-made on it (`runs/first-full-pass.rst`, figures in `runs/signoff.csv`). That run fails: u_sum0's
-clock had been hung below a leaf clock gate, so the final netlist does not work in gate-level
-simulation, and timing, clock skew and slew, the grid's M9 and M6 widths and other items miss.
-The clock stage no longer makes such a hang; the ECO that moves it on the routed database has
-not yet run to its end. Open items are listed in
-`signoff/pending` and below.
+RTL freeze section), at a die of 250.72 by 167.13 um (41,903 um2). Its second full pass ran
+from synthesis through detailed routing, the final views and the GDS with the flow of commit
+88c6c23, and a whole `signoff run` was made on it (`runs/second-pass.rst`, figures in
+`runs/signoff.csv`). The final netlist is equivalent to the synthesised one, passes all twelve
+bench runs at gate level and LVS, and routes with no marker. Setup misses by 165 ps at SS,
+clock port skew and a few clock pins' slew miss, the VSS drop is 2.82% against 2.4%, and the
+RTL comparison leaves registers unmatched. The grid, clock-stage and ECO changes made since
+that pass have not been routed yet. Open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
-The flow figures come from the first full pass on commit 127bb8c (RTL of 1434a6c), recorded in
-`runs/reset-sync-fence.rst` and `runs/first-full-pass.rst`; the sign-off figures from the whole
-`signoff run` on its routed database. The bench, coverage and mutant figures come from
-`make signoff-function` in the CI run of commit 229a58b. `runs/runs.rst` has the table of runs.
+The flow figures come from the second full pass (RTL 1434a6c, flow 88c6c23), recorded in
+`runs/second-pass.rst`; the sign-off figures from the whole `signoff run` on its final views,
+and the bench, coverage and mutant figures from the same run. `runs/runs.rst` has the table of
+runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Summary-hit throughput | at least 1.0 request per cycle | 1.000 | signoff bench check, run `test=hits` |
 | Summary-hit latency | at most 4 cycles | 4 in every run | signoff bench check, all twelve runs |
 | Bench runs on RTL | all pass | 12 of 12 | signoff bench check |
-| Bench runs on the final netlist | all pass | 0 of 12: no responses (missed, u_sum0 clock) | signoff gatesim check, first full pass |
+| Bench runs on the final netlist | all pass | 12 of 12 | signoff gatesim check |
+| Final netlist against the synthesised one | equivalent | equivalent | signoff equiv check |
+| Final netlist against the RTL | equivalent | 15 registers differ, 9,047 unmatched (open) | signoff rtl check |
 | Coverage on RTL | 90% of lines and branches | passed (3 of 3 items) | signoff coverage check |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% of 30, 90% of 20 in control | signoff mutants check, `--only bench,coverage,mutants` on the bench of commit bfaa9e7 |
-| clk_mc setup at SS, 5% OCV | WNS at least 0 ps | 0.0 ps after the tree; -216.6 ps over 642 endpoints routed and extracted (missed) | signoff slack check, first full pass |
-| Hold at SS and FF | WNS at least 0 ps | -106.6 ps at SS over 6 endpoints, -96.8 ps at FF over 107 (missed) | signoff slack check, first full pass |
-| Clock port skew | 50 ps clk_mc, 125 ps hclk | 112.3 ps and 156.2 ps at SS (missed) | signoff clocks check, first full pass |
-| Utilization | 52% | 52.08% placed, 57.97% final | `scripts/check_utilization.tcl`, first full pass |
-| Outline | 3:2 | 250.72 x 167.13 um | first full pass |
-| Placed instances | about 71,000 (corrected from the planned 50,000) | 70,783 (64,933 cells, 5,839 taps and end caps, 11 macros) | first full pass |
-| SLVT share | at most 25% of cells | 5.27% placed, 5.13% final | `scripts/check_vt.tcl`, first full pass |
-| Scan shift | every chain | 16 chains shift their pattern back on the final netlist | `scripts/scan_shift.py`, first full pass |
-| Port-register clock arrival | within 30 ps of the mean at SS and FF | worst 112.3 ps (clk_mc) and -156.2 ps (hclk) at SS; 824 problems at SS, 636 at FF (missed) | `scripts/clock_report.tcl` on the final database with extracted parasitics |
-| Static IR drop | at most 2.4% at full load | not judged: the workload does not run on the final netlist; 1.20% VDD and 1.46% VSS in the floorplan IR run (an estimate) | signoff ir check, floorplan IR run |
-| Idle and quarter-load power | at most 15% and 40% of full load | not measured: the workload does not run on the final netlist | `make check-power-ratios` |
-| Routing | no overflow, DRC and LVS clean | zero overflow; 3 router markers at the abutting banks; LVS passed; M9.W.5 and M6.W.2 width markers on the grid (missed) | first full pass, signoff routing, lvs and drc checks |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% of 30, 90% of 20 in control | signoff mutants check |
+| clk_mc setup at SS, 5% OCV | WNS at least 0 ps | -56.1 ps after global-route repair; -164.8 ps over 582 endpoints routed and extracted (missed) | signoff slack check |
+| Hold at SS and FF | WNS at least 0 ps | -9.0 ps at SS over 3 endpoints, -23.4 ps at FF over 21; shift -97.5 ps at SS (missed) | signoff slack check |
+| Placed timing at SS | clk_mc WNS at least -50 ps | -661.4 ps (missed) | second full pass, placement |
+| Clock port skew | 50 ps clk_mc, 125 ps hclk | 65.9 ps and 143.2 ps at SS (missed) | signoff clocks check |
+| Clock slew at TT | at most 60 ps | 72.4 ps on 9 of 14,727 pins (missed) | signoff clocks check |
+| Utilization | 52% | 52.44% placed, 57.97% final | `scripts/check_utilization.tcl` |
+| Outline | 3:2 | 250.72 x 167.13 um | second full pass |
+| Placed instances | about 71,000 (corrected from the planned 50,000) | 71,441 (65,585 cells, 5,845 taps and end caps, 11 macros) | second full pass |
+| SLVT share | at most 25% of cells | 5.21% placed, 5.41% final | `scripts/check_vt.tcl` |
+| Scan shift | every chain | 16 chains shift their pattern back on the final netlist | `scripts/scan_shift.py` |
+| Port-register clock arrival | within 30 ps of the mean at SS and FF | worst 65.9 ps (clk_mc) and -143.2 ps (hclk) at SS; 198 problems at SS, 87 at FF (missed) | `scripts/clock_report.tcl` on the final database with extracted parasitics |
+| Static IR drop | at most 2.4% at full load | VDD within it, VSS 2.82% (missed) | signoff ir check |
+| Idle and quarter-load power | at most 15% and 40% of full load | 8.6% and 40.4% (quarter load missed) | `make check-power-ratios` on the final netlist |
+| Routing | no overflow, DRC and LVS clean | zero overflow, no router marker, no deck marker judged, LVS passed | signoff routing, drc and lvs checks |
 
 ## Open items
 
 Every miss is listed with its figure in `signoff/pending`. The main ones:
 
-- Function of the final netlist. The clock stage hung u_sum0's clock below a leaf gate; sign-off's
-  equivalence check named the pin and every gate-level run stopped. `flow/cts.tcl` now takes
-  feeds through buffers only (checked by a clock-stage rerun on the same placement, not routed).
-  `make eco-macro-clock`, which moves the hang on the routed database, stopped in detailed
-  routing with DRT-1231 (no access point for `u_axi.ar_addr_q[45]/SE`, a net it did not touch),
-  so no mended final netlist exists yet. The RTL comparison's 9,062 differing registers are not
-  yet separated from this fault.
-- Timing after routing. Setup misses by up to 217 ps on 642 endpoints at SS and hold by up to
-  107 ps; the ECO stage, which repairs on extracted parasitics, was left out of this pass for time.
-- Clocks. Port-register skew (finding B2) and clock slew at TT up to 216 ps.
-- Grid. The straps are now within the deck's widths and the floorplan IR run is within its limit,
-  but the sign-off drc and IR checks have not run on this grid (finding B1).
-- Idle and quarter-load power and the sign-off IR drop need a working final netlist (finding B4).
-- Crossings and structure pass on the first full pass's final netlist, with the crossings
-  listed and the 44 constant outputs and 10 unread inputs given their reasons from the
-  interface (runs with --only, not yet part of a whole run).
-- Electrical: slew at the leaf clock gates' SE pins on the scan_en tree, and 73 ports that meet
-  logic without a buffer.
-- Mutants: 29 of 30 and 18 of 20 in control caught. The three survivors (the reset value of the
-  clk_mc copy of L1BASE, the flush's result count and a level-1 read error that marks the base
-  known) are argued equivalent in `signoff/pending`, since the check's own proofs left them undecided.
+- Clock tree. The groups' clock arrivals stand up to 217 ps apart, because the tree builder
+  puts delay buffers below some root gates that the branch balancing cannot take out. Hold
+  repair then adds about 17,000 buffers and stops with endpoints left, and the quarter-load
+  power (40.4%) carries the tree's delay chains. The clock stage has since gained
+  port-register leaves and a slew repair (`runs/clock-port-leaves.rst`), which meet the port
+  window and the TT slew limit on the stage's own estimate but have not been routed.
+- Timing after routing. Setup misses by up to 165 ps on 582 endpoints at SS, at S2's row
+  select, which placement leaves at -661 ps. The ECO stage, which repairs on extracted
+  parasitics, was run beside the sign-off on a copy of the routed database and is not in the
+  recorded figures.
+- Grid. The pass's grid left every second M8 strap without stacks to M5, and VSS dropped
+  2.82%. The grid now stacks every crossing with 2 um M8 and M9 meshes, and the corrected
+  floorplan IR run gives 1.20% on VDD and 1.46% on VSS (`runs/grid-ir.rst`), not yet routed
+  (finding B1).
+- RTL comparison. 356 registers of the RTL and 214 of the netlist have no partner, partly
+  because synthesis re-encodes two state registers.
+- Electrical. 436 pins over the 0.32 ns slew limit at SS, at the inputs of repair clones.
+- Mutants: 29 of 30 caught. Three survivors are argued equivalent in `signoff/pending`; the
+  mutants check itself left them undecided.
 - Hand-off views (`make handoff`) have not been produced.
 
 ## Using the repository
@@ -82,14 +84,15 @@ Every miss is listed with its figure in `signoff/pending`. The main ones:
 |---|---|
 | `make synth floorplan pdn place` | Yosys synthesis and the OpenROAD stages, each saving its database under `build/tag_engine/` |
 | `make cts global_route route eco final gds` | the clock tree, global and detailed routing, the ECO stage on the routed database, filler and final views (database, DEF, netlist, SPEF), and the GDS |
-| `make eco-macro-clock` | the macro-clock ECO on the routed database (moves a macro clock hung below a leaf gate onto its root gate's tree); `make final FINAL_SOURCE=build/tag_engine/eco_macro_clock.odb` takes the final views from it. Its one run so far stopped with DRT-1231 |
+| `make eco-macro-clock` | the macro-clock ECO on the routed database of the first full pass (moves a macro clock hung below a leaf gate onto its root gate's tree); the clock stage no longer makes such a hang. Its one run stopped with DRT-1231 |
 | `make handoff` | GDS, LEF abstract, timing models at SS, TT and FF, netlist, SPEF and SDC in `build/tag_engine/handoff/` |
 | `make ir` | static IR drop on the floorplan, fed at the bump pads |
 | `make check-floorplan` | utilization, keep-outs, pins, macro orientation, scan chains and layers of the placed design |
+| `make pdn` | the power grid; it also fails when the sign-off configuration's bump feed points are not the grid's (`scripts/power_sources.py` writes them; `make check-power-sources-fails` shows the check failing) |
 | `make check-scan`, `check-reset-x`, `check-vt`, `check-utilization`, `check-clocks`, `check-power-ratios` | the project's own checks: scan shift through every chain, the four-state reset simulation, the Vt mix, utilization, clock arrivals at SS and FF, and the idle and quarter-load power ratios; each `*-fails` target shows its check failing on a bad input |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks (hours; outside CI) |
 | `make model` | both Murphi models (needs Debian's `rumur`; outside CI) |
-| `make ci` | what `.ci/run` calls: signoff's lock, design, bench, coverage and mutant checks, the flow through placement, `signoff run --early` on the placed database, and the floorplan check with its fault case |
+| `make ci` | what `.ci/run` calls: signoff's lock, design, bench, coverage and mutant checks, the flow through placement with the feed-point check and its fault case, `signoff run --early` on the placed database, and the floorplan check with its fault case |
 
 `build/` may be a link to a folder elsewhere; every stage reruns when the content of its inputs
 changes. `signoff run signoff/tag_engine.toml -D build=FOLDER` judges the layout of another build
