@@ -122,9 +122,10 @@ Findings on the plan
        the west 75 um is fed sideways, above 2.4% at full load by a sheet model.
      - Checkerboard bumps, so every column carries both nets on paired M9 straps (8
        VDD, 7 VSS), with strap widths from an IR run on the floorplan.
-     - floorplan IR run (per net, pads as sources, macros at 2.0 mW): 1.20% VDD and
-       1.46% VSS, within 2.4%. The sign-off IR check, with the bump pads as its sources, has
-       not run on a routed database yet.
+     - sign-off ir check with the bump pads as sources, second full pass: VDD within
+       2.4%, VSS 2.82%, open. That pass's grid left every second M8 strap without stacks
+       to M5. The grid that stacks every crossing gives 1.20% VDD and 1.46% VSS in the
+       floorplan IR run (per net, pads as sources, macros at 2.0 mW), not yet routed.
    * - B2
      - high
      - R0 on the ungated branch and S4, AXI and AHB port registers behind gates differ
@@ -132,9 +133,11 @@ Findings on the plan
      - Every port register sits at the mean insertion delay, and the ungated branch is
        built to the gated depth, within 30 ps at SS and FF.
      - post-tree clock arrival report (``make check-clocks``, SS and FF): on the clock
-       tree of the first full pass, with placement parasitics, the worst clk_mc port
-       register lies 79.8 ps from the mean and an hclk register 208.5 ps early at SS
-       (reset-synchroniser run), open. The sign-off clocks check has not run yet.
+       final database of the second full pass, with extracted parasitics, the worst
+       clk_mc port register lies 65.9 ps from the mean and an hclk register 143.2 ps
+       early at SS, and the sign-off clocks check reads 65.9 and 143.2 ps of port skew,
+       open. The port-register leaves of the clock stage meet the window on its own
+       estimate (port-leaf run), not yet routed.
    * - B3
      - high
      - The core sized from synthesized cells ends at 57 to 61% once scan, taps and
@@ -142,7 +145,7 @@ Findings on the plan
      - Utilization is counted as the placement check counts it, before the tree, and
        the core is sized from the expected placed area (about 245 by 163 um).
      - placement check (utilization), the project's floorplan check after global
-       placement: 52.08% on the placement of the first full pass, met
+       placement: 52.44% on the placement of the second full pass, met
    * - B4
      - medium
      - At a quarter of the request rate the lookup, walker and AXI gates stay open and
@@ -150,9 +153,9 @@ Findings on the plan
      - Enable-level gates on the pseudo-LRU, each tracking entry and the AXI data
        registers, with the non-scaling share budgeted at 20% or less.
      - quarter, quarter-load power run (``make check-power-ratios``, each root gate's
-       open duty and the ratio): 38.2% on the trial placement without tree or
-       parasitics, which is not the measurement. The run on the final netlist of the
-       first full pass is open.
+       open duty and the ratio): on the final netlist of the second full pass, with
+       extracted parasitics, idle is 8.6% and quarter load 40.4% of full load, open. The
+       clock network is 3.70 of the quarter load's 10.37 mW.
    * - B5
      - medium
      - With the macro clocks 50 ps early, bank inputs launched from several gated
@@ -161,10 +164,11 @@ Findings on the plan
        it, and up to two hold buffers per macro input (about 3,500) are budgeted.
      - post-tree hold report at FF (every macro input), hold buffer count against the
        budget: the trial tree needed 13,141 hold buffers (clock-tree run); with each
-       macro clock leading the registers that drive it, the clock stage of the first
-       full pass needed 907 and left 379 endpoints at up to -108.7 ps, the worst of them
-       scan inputs and walker registers (reset-synchroniser run), open until the routed
-       timing
+       macro clock leading the registers that drive it, the clock stage of the second
+       full pass added about 17,000 hold buffers and left 408 endpoints at up to
+       -134.9 ps, because the groups' arrivals stand up to 217 ps apart. Routed and
+       extracted, functional hold misses by 9.0 ps at SS and 23.4 ps at FF (second full
+       pass), open
 
 The same review found these to hold: the summary read cycle at SS without SLVT, the
 clock-gate enable path, the east edge pin count, the die arithmetic and the idle ratio.
