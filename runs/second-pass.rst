@@ -118,8 +118,13 @@ Not done on this pass
 ---------------------
 
 The ECO stage was not part of the recorded run. It was run beside the sign-off on a
-copy of the routed database, and its first attempt stopped in repair_design without the
-platform's wire estimates (RSZ-0089), which commit 44ff660 mends. The grid, clock and IR
+copy of the routed database, at four threads. Its first attempt stopped in
+repair_design without the platform's wire estimates (RSZ-0089), which commit 44ff660
+mends. The second read the extracted timing as the sign-off did (setup -164.8 ps over
+581 endpoints, hold -23.4 ps over 25), added 770 instances and freed the wires of 6,232
+nets, but its detailed route then assigned tracks for every net of the design (942,940
+guides) and stood at 1,147,823 violations in its first iteration, so it was stopped. The
+stage needs a detailed route that keeps the untouched wires before it can serve. The grid, clock and IR
 changes merged after this pass (every M5 and M8 crossing stacked, the 2 um M8 and M9
 meshes, the port-register leaves and the clock slew repair, and the corrected floorplan
 IR run) have not been routed yet.

@@ -64,9 +64,9 @@ Every miss is listed with its figure in `signoff/pending`. The main ones:
   port-register leaves and a slew repair (`runs/clock-port-leaves.rst`), which meet the port
   window and the TT slew limit on the stage's own estimate but have not been routed.
 - Timing after routing. Setup misses by up to 165 ps on 582 endpoints at SS, at S2's row
-  select, which placement leaves at -661 ps. The ECO stage, which repairs on extracted
-  parasitics, was run beside the sign-off on a copy of the routed database and is not in the
-  recorded figures.
+  select, which placement leaves at -661 ps. The ECO stage repairs on extracted parasitics,
+  but its detailed route re-routed every net rather than the 6,232 it had freed and was
+  stopped, so it does not yet serve.
 - Grid. The pass's grid left every second M8 strap without stacks to M5, and VSS dropped
   2.82%. The grid now stacks every crossing with 2 um M8 and M9 meshes, and the corrected
   floorplan IR run gives 1.20% on VDD and 1.46% on VSS (`runs/grid-ir.rst`), not yet routed
