@@ -122,28 +122,48 @@ proc branch_mean {net_name} {
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-# The tree builder's delay buffers that serve this branch alone, from its net upwards and, for a
-# gate's output, from the gate's clock input upwards
+# The tree builder's delay buffers that serve this branch alone. They lie on the single-load buffer
+# chains below the branch's net and above it (above the clock input too, for a gate's output), which
+# may also hold repair and root buffers. On the second full pass the builder's eight delay buffers
+# between the walker's gate and its registers held that group 115 ps late, out of reach of a search
+# that stopped at the first other buffer.
 proc own_delay_buffers {net} {
     set found {}
-    set starts [list $net]
+    set below $net
+    while {1} {
+        set loads {}
+        foreach iterm [$below getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        if {[string match delaybuf_* [$inst getName]]} {
+            lappend found $inst
+        }
+        set below [[$inst findITerm Y] getNet]
+    }
+    set starts [list $net 1]
     set driver [$net getFirstOutput]
     if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-        lappend starts [[[$driver getInst] findITerm CLK] getNet]
+        lappend starts [[[$driver getInst] findITerm CLK] getNet] 0
     }
-    foreach net $starts {
+    foreach {above own} $starts {
         while {1} {
-            set driver [$net getFirstOutput]
+            set driver [$above getFirstOutput]
             if {$driver eq "NULL"} break
             set inst [$driver getInst]
-            if {![string match delaybuf_* [$inst getName]]} break
+            if {![string match BUF* [[$inst getMaster] getName]]} break
             set loads 0
-            foreach iterm [$net getITerms] {
+            foreach iterm [$above getITerms] {
                 if {[$iterm isInputSignal]} { incr loads }
             }
-            if {$loads != 1} break
-            lappend found $inst
-            set net [[$inst findITerm A] getNet]
+            if {!$own && $loads != 1} break
+            set own 0
+            if {[string match delaybuf_* [$inst getName]]} {
+                lappend found $inst
+            }
+            set above [[$inst findITerm A] getNet]
         }
     }
     return $found
