@@ -18,8 +18,19 @@ foreach lib [concat $mapping_libs $macro_libs] {
 read_slang --top $design --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
-# Generic synthesis, flat
-synth -top $design -flatten -noabc
+# Register arrays become flip-flops named by word and bit, as the RTL reads, before synthesis can
+# merge their words into wider ones
+yosys proc
+memory_collect
+memory_map
+
+# The write ID's top bits are the same on every load, and Yosys would tie off a flip-flop with a
+# constant input and no reset. A zero start value for Yosys alone keeps them as the RTL's registers.
+setattr -set init 6'b000000 w:u_axi.aw_id_q w:u_compaction.request_id_q
+
+# Generic synthesis, flat. State registers keep the RTL's encoding (no FSM recoding), so that each
+# one matches its RTL register.
+synth -top $design -flatten -noabc -nofsm
 chformal -remove
 
 # Register names
