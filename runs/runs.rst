@@ -147,6 +147,16 @@ ideal clocks before the tree. Area is standard-cell area by Liberty, without mac
      - no marker judged by the deck
      - 71,441 placed instances
      - 23,257 (58%)
+   * - :doc:`rtl-match`
+     - 1434a6c
+     - synthesis and floorplan, rtl check only
+     - not timed
+     - not timed
+     - not timed
+     - none run
+     - none run
+     - not counted
+     - 18,651 synthesised
 
 The bench and mutant results come from signoff's function checks, which record their own
 figures. Hold-buffer counts are the ones that the repair printed. The cell counts before and
