@@ -20,8 +20,9 @@ CTS_INPUTS := $(BUILD)/placed.odb flow/cts.tcl flow/slack.tcl flow/settings/cts.
 GLOBAL_ROUTE_INPUTS := $(BUILD)/cts.odb flow/global_route.tcl flow/slack.tcl flow/settings/route.tcl \
 	flow/settings/place.tcl constraints/func.sdc $(LIBRARIES)
 ROUTE_INPUTS := $(BUILD)/global_route.odb flow/detail_route.tcl flow/settings/route.tcl $(LIBRARIES)
-ECO_INPUTS := $(BUILD)/routed.odb flow/eco.tcl flow/slack.tcl flow/settings/route.tcl flow/settings/place.tcl \
-	constraints/func.sdc $(LIBRARIES)
+EXTRACT_INPUTS := $(BUILD)/routed.odb flow/extract.tcl $(LIBRARIES)
+ECO_INPUTS := $(BUILD)/routed.odb $(BUILD)/routed.spef flow/eco.tcl flow/slack.tcl flow/settings/route.tcl flow/settings/place.tcl \
+	constraints/func.sdc constraints/shift.sdc $(LIBRARIES)
 # The final views come from the ECO's database; FINAL_SOURCE names another, such as the routed one
 FINAL_SOURCE ?= $(BUILD)/eco.odb
 FINAL_INPUTS := $(FINAL_SOURCE) flow/finish.tcl flow/settings/route.tcl flow/settings/finish.tcl $(LIBRARIES)
@@ -57,6 +58,7 @@ $(BUILD)/ir.inputs: $(IR_INPUTS)
 $(BUILD)/cts.inputs: $(CTS_INPUTS)
 $(BUILD)/global_route.inputs: $(GLOBAL_ROUTE_INPUTS)
 $(BUILD)/route.inputs: $(ROUTE_INPUTS)
+$(BUILD)/extract.inputs: $(EXTRACT_INPUTS)
 $(BUILD)/eco.inputs: $(ECO_INPUTS)
 $(BUILD)/final.inputs: $(FINAL_INPUTS)
 $(BUILD)/gds.inputs: $(GDS_INPUTS)
@@ -103,6 +105,11 @@ $(BUILD)/routed.odb: $(BUILD)/route.inputs
 	BUILD_DIR=$(BUILD) timeout 10800 $(OPENROAD) flow/detail_route.tcl > $(BUILD)/detail_route.log 2>&1 \
 		|| { tail -30 $(BUILD)/detail_route.log; exit 1; }
 	@grep -E "Number of violations|DRT-0199" $(BUILD)/detail_route.log | tail -2
+
+# Parasitics of the routed database for the ECO, from a session of their own
+$(BUILD)/routed.spef: $(BUILD)/extract.inputs
+	BUILD_DIR=$(BUILD) SOURCE_DB=$(BUILD)/routed.odb SPEF_FILE=$@ timeout 1800 $(OPENROAD) flow/extract.tcl \
+		> $(BUILD)/extract_routed.log 2>&1 || { tail -30 $(BUILD)/extract_routed.log; exit 1; }
 
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	BUILD_DIR=$(BUILD) timeout 7200 $(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 \

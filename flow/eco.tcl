@@ -9,23 +9,17 @@ set build $::env(BUILD_DIR)
 
 read_db $build/routed.odb
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use [concat $dont_use $place_dont_use]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-proc extract {name} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $::build/$name.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::build/$name.spef
-    }
+# Parasitics of the routed block come from an extraction in a session of its own. An extraction in
+# this session drops the router's patches, after which detailed_route found shorts all over the
+# block and routed it again from scratch.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/routed.spef
 }
-extract eco_before
-report_clock_slack eco_before
 
 # Each instance's master and place, to find what the repair touched
 proc snapshot {} {
@@ -38,8 +32,24 @@ proc snapshot {} {
 set before [snapshot]
 
 global_route -start_incremental
+
+# Shift mode first, for the scan inputs that functional mode does not time. The functional
+# constraints read next replace its clocks, port delays and case analysis.
+read_constraints constraints/shift.sdc
+set_propagated_clock [all_clocks]
+report_clock_slack eco_shift_before
+repair_timing -hold -hold_margin $hold_margin
+
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+report_clock_slack eco_before
 repair_design_with_scan_enable
-repair_timing -setup -setup_margin $setup_margin
+
+# Setup repair can stop on a net whose global route misses a pin (RSZ-0074). What it changed up to
+# then stays, and hold repair goes on.
+if {[catch {repair_timing -setup -setup_margin $setup_margin} message]} {
+    puts "ECO: setup repair stopped: $message"
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -62,14 +72,29 @@ foreach net [dict values $touched] {
         odb::dbWire_destroy $wire
     }
 }
-puts "ECO: [expr {[dict size $after] - [dict size $before]}] instances added, [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+
+# repair_timing also drops the wires of nets that it only tried to change, so more nets are routed
+# than were freed above
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+        incr unrouted
+    }
+}
+puts "ECO: [expr {[dict size $after] - [dict size $before]}] instances added, [dict size $touched] nets freed, $unrouted nets to route"
 global_connect
 detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $detail_route_iterations \
     -or_seed $router_seed -verbose 1
 write_db $build/eco.odb
 
-extract eco_after
+# Parasitics after the ECO, extracted once the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_after.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/eco_after.spef
+}
 report_clock_slack eco_after
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
