@@ -51,6 +51,9 @@ if {[catch {repair_timing -setup -setup_margin $setup_margin} message]} {
     puts "ECO: setup repair stopped: $message"
 }
 repair_timing -hold -hold_margin $hold_margin
+
+# The clones and buffers of timing repair can break the slew limit at their inputs
+repair_design_with_scan_enable
 detailed_placement
 check_placement -verbose
 

@@ -37,6 +37,10 @@ global_route -end_incremental -congestion_report_file $build/congestion_repair_d
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# The clones and buffers of timing repair can break the slew limit at their inputs: on the third
+# full pass 18 pins were over it after this stage, worst 403 ps at a clone
+repair_design_with_scan_enable
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair_timing.rpt
