@@ -122,22 +122,21 @@ Findings on the plan
        the west 75 um is fed sideways, above 2.4% at full load by a sheet model.
      - Checkerboard bumps, so every column carries both nets on paired M9 straps (8
        VDD, 7 VSS), with strap widths from an IR run on the floorplan.
-     - sign-off ir check with the bump pads as sources, second full pass: VDD within
-       2.4%, VSS 2.82%, open. That pass's grid left every second M8 strap without stacks
-       to M5. The grid that stacks every crossing gives 1.20% VDD and 1.46% VSS in the
-       floorplan IR run (per net, pads as sources, macros at 2.0 mW), not yet routed.
+     - sign-off ir check with the bump pads as sources: the second full pass, whose grid
+       left every second M8 strap without stacks to M5, dropped 2.82% on VSS. The grid
+       that stacks every crossing dropped 1.32% on VDD and 2.08% on VSS on the third
+       full pass, closed.
    * - B2
      - high
      - R0 on the ungated branch and S4, AXI and AHB port registers behind gates differ
        by 76 to 195 ps in clock arrival against a 30 ps window.
      - Every port register sits at the mean insertion delay, and the ungated branch is
        built to the gated depth, within 30 ps at SS and FF.
-     - post-tree clock arrival report (``make check-clocks``, SS and FF): on the clock
-       final database of the second full pass, with extracted parasitics, the worst
-       clk_mc port register lies 65.9 ps from the mean and an hclk register 143.2 ps
-       early at SS, and the sign-off clocks check reads 65.9 and 143.2 ps of port skew,
-       open. The port-register leaves of the clock stage meet the window on its own
-       estimate (port-leaf run), not yet routed.
+     - post-tree clock arrival report (``make check-clocks``, SS and FF): on the final
+       database of the third full pass, with extracted parasitics and the clock stage's
+       port-register leaves, the hclk port registers lie within 24.1 ps of the mean, but
+       the worst clk_mc port register (an AXI write-data register) lies 79.2 ps late at
+       SS, and the sign-off clocks check reads 79.1 ps of clk_mc port skew, open.
    * - B3
      - high
      - The core sized from synthesized cells ends at 57 to 61% once scan, taps and
@@ -145,7 +144,7 @@ Findings on the plan
      - Utilization is counted as the placement check counts it, before the tree, and
        the core is sized from the expected placed area (about 245 by 163 um).
      - placement check (utilization), the project's floorplan check after global
-       placement: 52.44% on the placement of the second full pass, met
+       placement: 52.39% on the placement of the third full pass, met
    * - B4
      - medium
      - At a quarter of the request rate the lookup, walker and AXI gates stay open and
@@ -153,9 +152,8 @@ Findings on the plan
      - Enable-level gates on the pseudo-LRU, each tracking entry and the AXI data
        registers, with the non-scaling share budgeted at 20% or less.
      - quarter, quarter-load power run (``make check-power-ratios``, each root gate's
-       open duty and the ratio): on the final netlist of the second full pass, with
-       extracted parasitics, idle is 8.6% and quarter load 40.4% of full load, open. The
-       clock network is 3.70 of the quarter load's 10.37 mW.
+       open duty and the ratio): on the final netlist of the third full pass, with
+       extracted parasitics, idle is 9.2% and quarter load 41.3% of full load, open.
    * - B5
      - medium
      - With the macro clocks 50 ps early, bank inputs launched from several gated
@@ -166,9 +164,10 @@ Findings on the plan
        budget: the trial tree needed 13,141 hold buffers (clock-tree run); with each
        macro clock leading the registers that drive it, the clock stage of the second
        full pass added about 17,000 hold buffers and left 408 endpoints at up to
-       -134.9 ps, because the groups' arrivals stand up to 217 ps apart. Routed and
-       extracted, functional hold misses by 9.0 ps at SS and 23.4 ps at FF (second full
-       pass), open
+       -134.9 ps, because the groups' arrivals stand up to 217 ps apart. On the third
+       full pass the clock stage left 1,929 endpoints at up to -109.1 ps, global-route
+       repair met hold on its estimate, and routed and extracted, functional hold misses
+       by 10.0 ps at SS and 13.1 ps at FF, open
 
 The same review found these to hold: the summary read cycle at SS without SLVT, the
 clock-gate enable path, the east edge pin count, the die arithmetic and the idle ratio.

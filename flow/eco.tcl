@@ -16,9 +16,27 @@ set block [ord::get_db_block]
 
 # Parasitics of the routed block come from an extraction in a session of its own. An extraction in
 # this session drops the router's patches, after which detailed_route found shorts all over the
-# block and routed it again from scratch.
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/routed.spef
+# block and routed it again from scratch. Before each repair step every net gets a placement
+# estimate and then, where the extraction has it, its extracted value. Repair builds its trees from
+# global routes when the database holds any, and a net changed by an earlier step then has a route
+# that misses its pins (RSZ-0074), so the guides go, and the block is routed globally again once
+# the edits are placed.
+foreach net [$block getNets] {
+    $net clearGuides
+}
+proc renew_parasitics {} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build/routed.spef
+    }
+}
+
+# A repair step that stops with an error leaves what it changed, and the next step goes on
+proc repair_step {args} {
+    renew_parasitics
+    if {[catch {{*}$args} message]} {
+        puts "ECO: $args stopped: $message"
+    }
 }
 
 # Each instance's master and place, to find what the repair touched
@@ -31,29 +49,24 @@ proc snapshot {} {
 }
 set before [snapshot]
 
-global_route -start_incremental
-
 # Shift mode first, for the scan inputs that functional mode does not time. The functional
 # constraints read next replace its clocks, port delays and case analysis.
 read_constraints constraints/shift.sdc
 set_propagated_clock [all_clocks]
+renew_parasitics
 report_clock_slack eco_shift_before
-repair_timing -hold -hold_margin $hold_margin
+repair_step repair_timing -hold -hold_margin $hold_margin
 
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
+renew_parasitics
 report_clock_slack eco_before
-repair_design_with_scan_enable
-
-# Setup repair can stop on a net whose global route misses a pin (RSZ-0074). What it changed up to
-# then stays, and hold repair goes on.
-if {[catch {repair_timing -setup -setup_margin $setup_margin} message]} {
-    puts "ECO: setup repair stopped: $message"
-}
-repair_timing -hold -hold_margin $hold_margin
+repair_step repair_design_with_scan_enable
+repair_step repair_timing -setup -setup_margin $setup_margin
+repair_step repair_timing -hold -hold_margin $hold_margin
 
 # The clones and buffers of timing repair can break the slew limit at their inputs
-repair_design_with_scan_enable
+repair_step repair_design_with_scan_enable
 detailed_placement
 check_placement -verbose
 
@@ -75,10 +88,15 @@ foreach net [dict values $touched] {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
 
-# repair_timing also drops the wires of nets that it only tried to change, so more nets are routed
-# than were freed above
+# Guides for every net. The detailed router keeps every wire it finds and routes the rest.
+dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build/congestion_eco.rpt -congestion_iterations $congestion_iterations
+
+# Repair can also drop the wires of nets that it tried and left unchanged, so more nets can be
+# routed than were freed above
 set unrouted 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {

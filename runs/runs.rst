@@ -147,6 +147,16 @@ ideal clocks before the tree. Area is standard-cell area by Liberty, without mac
      - no marker judged by the deck
      - 71,441 placed instances
      - 23,257 (58%)
+   * - :doc:`third-pass`
+     - 1434a6c
+     - detailed routing, final views, GDS and a whole sign-off run (SIGNOFF FAIL on a stale row)
+     - -551.2 at placement, -72.9 after global-route repair, -129.9 routed and extracted
+     - -201.9 at placement, -19.7 routed and extracted
+     - -10.0 ps at SS, -13.1 ps at FF, shift -74.7 ps
+     - 0; 0 router markers after detailed routing
+     - no marker judged by the deck
+     - 71,238 placed instances
+     - 23,251 (58%)
    * - :doc:`rtl-match`
      - 1434a6c
      - synthesis and floorplan, rtl check only
@@ -161,4 +171,4 @@ ideal clocks before the tree. Area is standard-cell area by Liberty, without mac
 The bench and mutant results come from signoff's function checks, which record their own
 figures. Hold-buffer counts are the ones that the repair printed. The cell counts before and
 after it show that the clock stage's hold repair added about 17,000 cells on the
-reset-sync-fence run and on both full passes.
+reset-sync-fence run and on the first two full passes, and about 11,300 on the third.

@@ -4,16 +4,16 @@ tag_engine,bench_hit_requests_per_cycle,1
 tag_engine,bench_window_requests_per_cycle,0.056
 tag_engine,bench_workload_end_ns,11957.5
 tag_engine,bench_workload_start_ns,3957.5
-tag_engine,cell_area_um2,12747.5
+tag_engine,cell_area_um2,12741.4
 tag_engine,core_area_um2,40116.7
 tag_engine,die_area_um2,41903.2
 tag_engine,excepted_endpoints,308
 tag_engine,exceptions,16
-tag_engine,hold_slack_ns,-0.097543
+tag_engine,hold_slack_ns,-0.074706
 tag_engine,max_delays_ns,1
 tag_engine,period_ns,1
-tag_engine,power_mw,62.5281
-tag_engine,setup_slack_ns,-0.164804
-tag_engine,synth_cells,61007
-tag_engine,timed_endpoints,63742
-tag_engine,wire_length_um,780363
+tag_engine,power_mw,63.7887
+tag_engine,setup_slack_ns,-0.129856
+tag_engine,synth_cells,60817
+tag_engine,timed_endpoints,63722
+tag_engine,wire_length_um,792305

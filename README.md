@@ -9,22 +9,25 @@ summaries, tag blocks and level-1 pointers in 11 SRAM macros, walks the table on
 uniformity, and is configured over AHB-Lite on the north edge. It is one flat block, `tag_engine`,
 in ASAP7 at 1.0 GHz.
 
-![Final layout of the second full pass](runs/layout_second_pass.png)
+![Final layout of the third full pass](runs/layout_third_pass.png)
 
 The design is **not signed off**. The RTL is frozen at commit 1434a6c (see the specification's
-RTL freeze section), at a die of 250.72 by 167.13 um (41,903 um2). Its second full pass ran
-from synthesis through detailed routing, the final views and the GDS with the flow of commit
-88c6c23, and a whole `signoff run` was made on it (`runs/second-pass.rst`, figures in
-`runs/signoff.csv`). The final netlist is equivalent to the synthesised one, passes all twelve
-bench runs at gate level and LVS, and routes with no marker. Setup misses by 165 ps at SS,
-clock port skew and a few clock pins' slew miss, the VSS drop is 2.82% against 2.4%, and the
-RTL comparison leaves registers unmatched. The grid, clock-stage and ECO changes made since
-that pass have not been routed yet. Open items are listed in `signoff/pending` and below.
+RTL freeze section), at a die of 250.72 by 167.13 um (41,903 um2). Its third full pass ran from
+synthesis through detailed routing, the final views and the GDS with the flow of commit 93d9d0d
+and synthesis without FSM recoding, and a whole `signoff run` was made on it
+(`runs/third-pass.rst`, figures in `runs/signoff.csv`). The final netlist is equivalent to the
+synthesised one, passes all twelve bench runs at gate level and LVS, routes with no marker, and
+the static IR drop is now within its limit. Setup misses by 130 ps at SS, a few hold endpoints
+and 16 scan inputs miss hold, clk_mc port skew and two clock pins' slew miss, repair clones
+break the slew limit, and the RTL comparison fails because that pass's synthesis merged the
+words of register arrays. The synthesis fix (commit e9a76e2) passes the RTL comparison on a
+floorplan netlist and is in a fourth pass that has not finished. Open items are listed in
+`signoff/pending` and below.
 
 ## Targets and results
 
-The flow figures come from the second full pass (RTL 1434a6c, flow 88c6c23), recorded in
-`runs/second-pass.rst`; the sign-off figures from the whole `signoff run` on its final views,
+The flow figures come from the third full pass (RTL 1434a6c, flow 93d9d0d), recorded in
+`runs/third-pass.rst`; the sign-off figures from the whole `signoff run` on its final views,
 and the bench, coverage and mutant figures from the same run. `runs/runs.rst` has the table of
 runs.
 
@@ -35,46 +38,41 @@ runs.
 | Bench runs on RTL | all pass | 12 of 12 | signoff bench check |
 | Bench runs on the final netlist | all pass | 12 of 12 | signoff gatesim check |
 | Final netlist against the synthesised one | equivalent | equivalent | signoff equiv check |
-| Final netlist against the RTL | equivalent | 15 registers differ, 9,047 unmatched (open) | signoff rtl check |
+| Final netlist against the RTL | equivalent | 8,244 registers differ (missed; passes on the fixed synthesis's floorplan netlist, `runs/rtl-match.rst`) | signoff rtl check |
 | Coverage on RTL | 90% of lines and branches | passed (3 of 3 items) | signoff coverage check |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% of 30, 90% of 20 in control | signoff mutants check |
-| clk_mc setup at SS, 5% OCV | WNS at least 0 ps | -56.1 ps after global-route repair; -164.8 ps over 582 endpoints routed and extracted (missed) | signoff slack check |
-| Hold at SS and FF | WNS at least 0 ps | -9.0 ps at SS over 3 endpoints, -23.4 ps at FF over 21; shift -97.5 ps at SS (missed) | signoff slack check |
-| Placed timing at SS | clk_mc WNS at least -50 ps | -661.4 ps (missed) | second full pass, placement |
-| Clock port skew | 50 ps clk_mc, 125 ps hclk | 65.9 ps and 143.2 ps at SS (missed) | signoff clocks check |
-| Clock slew at TT | at most 60 ps | 72.4 ps on 9 of 14,727 pins (missed) | signoff clocks check |
-| Utilization | 52% | 52.44% placed, 57.97% final | `scripts/check_utilization.tcl` |
-| Outline | 3:2 | 250.72 x 167.13 um | second full pass |
-| Placed instances | about 71,000 (corrected from the planned 50,000) | 71,441 (65,585 cells, 5,845 taps and end caps, 11 macros) | second full pass |
-| SLVT share | at most 25% of cells | 5.21% placed, 5.41% final | `scripts/check_vt.tcl` |
+| Mutants caught | 85% of 30, 70% of 20 in control | passed (2 of 2 items) | signoff mutants check |
+| clk_mc setup at SS, 5% OCV | WNS at least 0 ps | -72.9 ps after global-route repair; -129.9 ps over 502 endpoints routed and extracted (missed) | signoff slack check |
+| Hold at SS and FF | WNS at least 0 ps | -10.0 ps at SS over 2 endpoints, -13.1 ps at FF over 92; shift -74.7 ps at SS over 16 (missed) | signoff slack check |
+| Placed timing at SS | clk_mc WNS at least -50 ps | -551.2 ps (missed) | third full pass, placement |
+| Clock port skew | 50 ps clk_mc, 125 ps hclk | clk_mc 79.1 ps at SS (missed); hclk passes | signoff clocks check |
+| Clock slew at TT | at most 60 ps | 62.1 ps on 2 of 14,722 pins (missed) | signoff clocks check |
+| Slew at SS | at most 320 ps | 461 ps, 542 pins over (missed) | signoff electrical check |
+| Utilization | 52% | 52.39% placed, 57.96% final | `scripts/check_utilization.tcl` |
+| Outline | 3:2 | 250.72 x 167.13 um | third full pass |
+| Placed instances | about 71,000 (corrected from the planned 50,000) | 71,238 (65,382 cells, 5,845 taps and end caps, 11 macros) | third full pass |
+| SLVT share | at most 25% of cells | 5.06% placed, 5.43% final | `scripts/check_vt.tcl` |
 | Scan shift | every chain | 16 chains shift their pattern back on the final netlist | `scripts/scan_shift.py` |
-| Port-register clock arrival | within 30 ps of the mean at SS and FF | worst 65.9 ps (clk_mc) and -143.2 ps (hclk) at SS; 198 problems at SS, 87 at FF (missed) | `scripts/clock_report.tcl` on the final database with extracted parasitics |
-| Static IR drop | at most 2.4% at full load | VDD within it, VSS 2.82% (missed) | signoff ir check |
-| Idle and quarter-load power | at most 15% and 40% of full load | 8.6% and 40.4% (quarter load missed) | `make check-power-ratios` on the final netlist |
+| Port-register clock arrival | within 30 ps of the mean at SS and FF | clk_mc worst 79.2 ps at SS, 92 problems (missed); hclk within 24.1 ps | `scripts/clock_report.tcl` on the final database with extracted parasitics |
+| Static IR drop | at most 2.4% at full load | VDD 1.32%, VSS 2.08% | signoff ir check |
+| Idle and quarter-load power | at most 15% and 40% of full load | 9.2% and 41.3% (quarter load missed) | `make check-power-ratios` on the final netlist |
 | Routing | no overflow, DRC and LVS clean | zero overflow, no router marker, no deck marker judged, LVS passed | signoff routing, drc and lvs checks |
 
 ## Open items
 
 Every miss is listed with its figure in `signoff/pending`. The main ones:
 
-- Clock tree. The groups' clock arrivals stand up to 217 ps apart, because the tree builder
-  puts delay buffers below some root gates that the branch balancing cannot take out. Hold
-  repair then adds about 17,000 buffers and stops with endpoints left, and the quarter-load
-  power (40.4%) carries the tree's delay chains. The clock stage has since gained
-  port-register leaves and a slew repair (`runs/clock-port-leaves.rst`), which meet the port
-  window and the TT slew limit on the stage's own estimate but have not been routed.
-- Timing after routing. Setup misses by up to 165 ps on 582 endpoints at SS, at S2's row
-  select, which placement leaves at -661 ps. The ECO stage repairs on extracted parasitics,
-  but its detailed route re-routed every net rather than the 6,232 it had freed and was
-  stopped, so it does not yet serve.
-- Grid. The pass's grid left every second M8 strap without stacks to M5, and VSS dropped
-  2.82%. The grid now stacks every crossing with 2 um M8 and M9 meshes, and the corrected
-  floorplan IR run gives 1.20% on VDD and 1.46% on VSS (`runs/grid-ir.rst`), not yet routed
-  (finding B1).
-- RTL comparison. 356 registers of the RTL and 214 of the netlist have no partner, partly
-  because synthesis re-encodes two state registers.
-- Electrical. 436 pins over the 0.32 ns slew limit at SS, at the inputs of repair clones.
-- Mutants: 29 of 30 caught. Three survivors are argued equivalent in `signoff/pending`; the
+- Timing after routing. Setup misses by up to 130 ps on 502 endpoints at SS, at S2's row
+  select, which placement leaves at -551 ps. The ECO stage now repairs on the routed database
+  and routes only what it changed (`runs/eco-route.rst`); its run on the third pass is
+  described in that pass's record, and its result has not been judged by a whole sign-off run.
+- Clock tree. clk_mc port skew is 79 ps at SS against 50, at the AXI write-data and address
+  registers, and hold repair at the clock stage stops with endpoints left. The quarter-load
+  power (41.3% of full load) carries the tree and its hold buffers.
+- RTL comparison. Fixed in synthesis (commit e9a76e2) and passing on that synthesis's
+  floorplan netlist; not yet judged on a routed layout of it.
+- Electrical. 542 pins over the 0.32 ns slew limit at SS, at the inputs of repair clones. Both
+  the global-route stage and the ECO now repair slew after timing repair (commit 182eb8d).
+- Mutants: the check passes. Three survivors are argued equivalent in `signoff/pending`; the
   mutants check itself left them undecided.
 - Hand-off views (`make handoff`) have not been produced.
 
@@ -83,7 +81,7 @@ Every miss is listed with its figure in `signoff/pending`. The main ones:
 | Command | What it does |
 |---|---|
 | `make synth floorplan pdn place` | Yosys synthesis and the OpenROAD stages, each saving its database under `build/tag_engine/` |
-| `make cts global_route route eco final gds` | the clock tree, global and detailed routing, the ECO stage on the routed database, filler and final views (database, DEF, netlist, SPEF), and the GDS |
+| `make cts global_route route eco final gds` | the clock tree, global and detailed routing, the ECO stage on the routed database with parasitics extracted in a stage of their own, filler and final views (database, DEF, netlist, SPEF), and the GDS |
 | `make eco-macro-clock` | the macro-clock ECO on the routed database of the first full pass (moves a macro clock hung below a leaf gate onto its root gate's tree); the clock stage no longer makes such a hang. Its one run stopped with DRT-1231 |
 | `make handoff` | GDS, LEF abstract, timing models at SS, TT and FF, netlist, SPEF and SDC in `build/tag_engine/handoff/` |
 | `make ir` | static IR drop on the floorplan, fed at the bump pads |
