@@ -38,8 +38,11 @@ Not settled here:
 
 - ``repair_timing -setup`` stopped with RSZ-0074 (a net whose global route reaches one pin of
   two) in three of the small block's sessions, and a fresh global route beforehand did not
-  prevent it. The stage now goes on to hold repair when that happens and says so in its log.
-- The router's first iterations still cover the whole die, so on the full block the ECO's
-  detailed route takes a share of the full route's time rather than minutes. That was
-  measured on the third full pass (see its record).
-- The workaround for DRT-1231 (a pin without access) was not needed on the small block.
+  prevent it. On the full block the same error stopped repair_design. The stage now clears the
+  guides and renews its parasitics before each repair step (see the third pass's record), and
+  a step that still stops is logged and the next one goes on.
+- The router's first iterations still cover the whole die. On the third full pass the ECO's
+  first detailed-route iteration took about 15 minutes, with 30,058 violations, and the second
+  stopped with DRT-1231 (see that pass's record).
+- DRT-1231 (a pin without access) did not occur on the small block, and on the full block the
+  stage has no answer to it yet.

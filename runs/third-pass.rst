@@ -86,10 +86,32 @@ missed).
 ECO stage
 ---------
 
-The ECO stage's first run on this pass's routed database stopped in repair_design with
+The ECO stage's first runs on this pass's routed database stopped in repair_design with
 RSZ-0074 (a net whose global route reaches one of its pins), once with the incremental
 global route and once without it. Repair builds its trees from the database's global routes
 whenever any exist, and a net changed by an earlier repair step (here the shift-mode hold
 buffers) no longer matches its route. The stage now clears the guides, renews the placement
-estimate and the extracted parasitics before each repair step, routes the whole block
-globally after the edits and lets the detailed router keep every wire it finds.
+estimate and the extracted parasitics before each repair step, and routes the whole block
+globally after the edits. With that, every repair step ran::
+
+    Timing eco_before clk_mc setup: WNS -129.9 ps, TNS -19696.2 ps, 504 endpoints
+    Timing eco_before clk_mc hold: WNS -13.1 ps, TNS -275.4 ps, 93 endpoints
+           0* | ... | -129.856 |   -18867.0 |   -19450.5 |    493 | u_lookup.s2_row\[200\]$_DFFE_PP_/D
+        final | ... |    0.183 |   -13622.4 |        0.0 |      0 | u_tb2.u_mem/wd_in[204]
+    ECO: 1249 instances added, 8727 nets freed, 8727 nets to route
+    [INFO DRT-0157] Number of guides:     119046
+    [INFO DRT-0199]   Number of violations = 30058.
+    [ERROR DRT-1231] Pin u_lookup.g_bank_buffer\[1\].u_buffer.data_q\[668\]$_DFFE_PP_/D does not
+                     have access point
+
+The stage's own view of setup before repair (-129.9 ps over 504 endpoints) agrees with the
+sign-off's (-129.86 ps over 502). Setup repair reached +0.2 ps on the stage's estimate, where
+changed nets are estimated from placement. Slew repair found 86 violations before timing
+repair and 27 after it. The global route gave guides only to the nets without wires (119,046
+guides against 942,940 on the second pass's attempt). The detailed route's first iteration
+took about 15 minutes, with 30,058 violations, and its second stopped with DRT-1231 on a flip-flop
+input whose net the ECO had not touched. A neighbour moved by legalisation probably covers its
+access point. No final views came from the ECO, and this pass was judged on the routed
+database. The closing notes of the signoff tool give the next step: free the wires of the
+nets on such pins too and route again. Checking every pin's access before the detailed route
+was not tried.

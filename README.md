@@ -62,9 +62,10 @@ runs.
 Every miss is listed with its figure in `signoff/pending`. The main ones:
 
 - Timing after routing. Setup misses by up to 130 ps on 502 endpoints at SS, at S2's row
-  select, which placement leaves at -551 ps. The ECO stage now repairs on the routed database
-  and routes only what it changed (`runs/eco-route.rst`); its run on the third pass is
-  described in that pass's record, and its result has not been judged by a whole sign-off run.
+  select, which placement leaves at -551 ps. The ECO stage now repairs the routed database (setup
+  to +0.2 ps on its own estimate) and routes only what it changed (`runs/eco-route.rst`), but
+  on the third pass its detailed route stopped with DRT-1231 on a pin it had not touched, so
+  no final views have come from it yet.
 - Clock tree. clk_mc port skew is 79 ps at SS against 50, at the AXI write-data and address
   registers, and hold repair at the clock stage stops with endpoints left. The quarter-load
   power (41.3% of full load) carries the tree and its hold buffers.
