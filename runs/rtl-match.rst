@@ -37,8 +37,9 @@ netlist carries no initial value) keeps both registers::
               (u_axi.head_entry_q[3], u_axi.head_entry_q[4], u_axi.second_entry_q[3] and 5 more)
 
 Only the stale row failed. The change went in as commit e9a76e2. It was judged on a
-floorplan netlist without scan, so the row stays open until a routed layout of this
-synthesis is judged. Cell area moved from 18,632.8 to 18,651.3 um2.
+floorplan netlist without scan, so the row stayed open until the fourth full pass, whose
+routed final views pass the check too, and the row was removed. Cell area moved from
+18,632.8 to 18,651.3 um2.
 
 ========================  =================  ========================
 Synthesis                 Unpartnered (RTL)  rtl check

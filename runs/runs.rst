@@ -157,6 +157,16 @@ ideal clocks before the tree. Area is standard-cell area by Liberty, without mac
      - no marker judged by the deck
      - 71,238 placed instances
      - 23,251 (58%)
+   * - :doc:`fourth-pass`
+     - 1434a6c
+     - detailed routing, final views and GDS; sign-off's rtl, equiv, gatesim and timing checks only
+     - -779.8 at placement, -77.0 after global-route repair, -174.9 routed and extracted
+     - -197.8 at placement, -33.6 routed and extracted
+     - met at SS, -32.6 ps at FF, shift -132.0 ps
+     - 0; 0 router markers after detailed routing
+     - deck not run
+     - 71,416 placed instances
+     - 23,480 (59%)
    * - :doc:`rtl-match`
      - 1434a6c
      - synthesis and floorplan, rtl check only
