@@ -54,9 +54,12 @@ Hold, func                     -10.0 ps at SS, -13.1 ps at FF   met at SS, -17.7
 Hold, shift, SS                -74.7 ps, 16 endpoints           -132.0 ps, 13 endpoints
                                                                 (scan_in[0])
 Slew over 0.32 ns at SS        542 pins, worst 461 ps           674 pins, worst 477 ps
+clk_mc port skew, SS           79.1 ps, 66 registers over       85.9 ps, 166 registers over
+Clock slew at TT               62.1 ps on 2 pins                90.0 ps on 31 pins
 =============================  ===============================  ===============================
 
-The fourth pass routes no better than the third. Its setup miss lies on the same S2 row select,
+The fourth pass routes no better than the third, and its clock tree is worse at the port
+registers and at the summary buffer's clock pins. Its setup miss lies on the same S2 row select,
 and the scan-input hold misses show that the flow's functional mode leaves the scan inputs to
 the ECO stage, whose shift-mode round has not yet reached a routed result.
 
