@@ -47,8 +47,7 @@ The gate-level bench (24 of 24 items) and the timing checks were run on the same
 Check                          Third pass                       Fourth pass
 =============================  ===============================  ===============================
 Setup, func, SS                -129.9 ps, 502 endpoints         -174.9 ps, 612 endpoints
-                               (TNS -19.67 ns)                  (TNS -33.62 ns), u_lookup.s1_bank[0]
-                                                                to u_lookup.s2_row[182]
+                               (TNS -19.67 ns)                  (TNS -33.62 ns)
 Hold, func                     -10.0 ps at SS, -13.1 ps at FF   met at SS, -17.7 ps at TT,
                                                                 -32.6 ps at FF (8 endpoints)
 Hold, shift, SS                -74.7 ps, 16 endpoints           -132.0 ps, 13 endpoints
@@ -59,7 +58,8 @@ Clock slew at TT               62.1 ps on 2 pins                90.0 ps on 31 pi
 =============================  ===============================  ===============================
 
 The fourth pass routes no better than the third, and its clock tree is worse at the port
-registers and at the summary buffer's clock pins. Its setup miss lies on the same S2 row select,
+registers and at the summary buffer's clock pins. Its worst setup path, u_lookup.s1_bank[0] to
+u_lookup.s2_row[182], ends on the same S2 row select,
 and the scan-input hold misses show that the flow's functional mode leaves the scan inputs to
 the ECO stage, whose shift-mode round has not yet reached a routed result.
 
