@@ -29,6 +29,9 @@ module tag_engine_tb;
   // power windows are the same length in every run that prints them
   localparam int unsigned WINDOW_CYCLES = 8000;
 
+  // tracking entries as built
+  localparam int BUILT_ENTRIES = 8;
+
   // run control
   string        test_name = "workload";
   real          mc_period = 1.0;
@@ -2492,6 +2495,13 @@ module tag_engine_tb;
     bit [31:0] data;
     bit [31:0] errors;
     bit [15:0] held_attributes;
+    bit [33:0] expand_page;
+    bit [3:0] expand_tag;
+    bit last_entry_failed [2];
+    int write_kind;
+    bit write_seen;
+    bit [5:0] write_id;
+    int unsigned granule;
     longint unsigned address;
     int waited;
 
@@ -2559,6 +2569,56 @@ module tag_engine_tb;
     end
     stop_feeding();
     wait_quiet(64);
+
+    // An expand fails on its block or summary write while every other tracking entry holds a
+    // miss, so it runs on the one entry left free, whose number its write ID carries (40 + entry).
+    // Rounds go on until each kind of failing write has been seen on the last entry.
+    last_entry_failed = '{1'b0, 1'b0};
+    for (int round = 0; round < 8 && !(last_entry_failed[0] && last_entry_failed[1]); round++) begin
+      write_kind = last_entry_failed[0] ? 1 : 0;
+      expand_page = page_number(R_C, 'h12400 + round);
+      expand_tag = 4'($urandom());
+      poke_uniform(expand_page, expand_tag);
+      if (write_kind == 0) begin
+        address = block_address(expand_page);
+        image.add_error(address, address + 128, 1'b0, 1'b1);
+      end else begin
+        address = summary_address(expand_page);
+        image.add_error(address, address + 1, 1'b0, 1'b1);
+      end
+      occupy_entries(BUILT_ENTRIES - 1);
+      granule = $urandom_range(0, 255);
+      set(expand_page, granule, other_tag(expand_tag));
+      check(expand_page, (granule + 1) % 256);
+      write_seen = 1'b0;
+      waited = 0;
+      while (requests.size() > 0 || staged || req_valid || in_flight > BUILT_ENTRIES - 1) begin
+        @(posedge clk_mc);
+        if (axi_awvalid && axi_awready && axi_awaddr[45:0] == (address & ~64'd31)) begin
+          write_seen = 1'b1;
+          write_id = axi_awid;
+        end
+        if (++waited > 6000)
+          fail($sformatf("the failing expand of page %h was not answered within 6000 cycles while the other entries were busy",
+                         expand_page));
+      end
+      if (!write_seen)
+        fail($sformatf("the expand of page %h was answered before its %s write was sent", expand_page,
+                       choose(write_kind == 0, "block", "summary")));
+      say($sformatf("expand of page %h answered after its %s write failed, on entry %0d", expand_page,
+                    choose(write_kind == 0, "block", "summary"), write_id - 6'd40));
+      if (write_id == 6'(40 + BUILT_ENTRIES - 1))
+        last_entry_failed[write_kind] = 1'b1;
+
+      // the failed entry retires before the held misses are let go
+      cycles(40);
+      release_entries();
+      check(expand_page, granule);
+      wait_answered();
+    end
+    if (!(last_entry_failed[0] && last_entry_failed[1]))
+      fail($sformatf("in 8 rounds no failing %s write came from entry %0d",
+                     choose(last_entry_failed[0], "summary", "block"), BUILT_ENTRIES - 1));
 
     // ERRORS counts the error responses
     waited = 0;
