@@ -222,6 +222,14 @@ summary fill of its set takes its ways from S2's compare, the fill way and a pag
 compare made in S2, since the fill started from the same row. A request therefore sees
 every write of every op ahead of it, and no update is lost.
 
+The bank row is 256 bits wide, and a select that reaches all of it from one flip-flop
+needs a buffer tree across the lookup. The registered hit of each bank buffer, its write
+register's valid and key compare, its drain pick, and the bank number of the op whose
+row is read are therefore kept in eight copies, one for each 32-bit group of the row.
+Each copy is a flip-flop with the same input as the others, named ``*_copy_q``, and
+synthesis keeps the copies apart. The row is an AND-OR of the four buffered images and
+the four macros, because a buffer that does not forward gives zeros.
+
 A drain takes one R0 slot and writes one entry of every non-empty buffer into its
 macro. It captures the images while it is in R0 and writes the macros at the same point
 of its passage at which a request reads them. Each captured entry is freed at the edge

@@ -24,6 +24,12 @@ yosys proc
 memory_collect
 memory_map
 
+# A register named *_copy_q is one of several copies of a select, each of which drives its own
+# group of data bits so that no one net crosses a wide row. Its bits become single flip-flops kept
+# apart, since Yosys would otherwise merge copies with the same input into one.
+techmap -map +/techmap.v w:*_copy_q %ci1:+\$dff\[Q\]
+setattr -set keep 1 w:*_copy_q %ci1:+\$_DFF_P_\[Q\]
+
 # The write ID's top bits are the same on every load, and Yosys would tie off a flip-flop with a
 # constant input and no reset. A zero start value for Yosys alone keeps them as the RTL's registers.
 setattr -set init 6'b000000 w:u_axi.aw_id_q w:u_compaction.request_id_q

@@ -6,7 +6,10 @@
 module te_lookup
   import te_pkg::*;
 #(
-  parameter int MISS_ENTRIES = 8
+  parameter int MISS_ENTRIES = 8,
+  // Copies of the bank row's selects, one for each group of RowBits row bits
+  localparam int RowCopies = 8,
+  localparam int RowBits = 256 / RowCopies
 ) (
   input  logic                                 clk,
   input  logic                                 rst,
@@ -163,6 +166,7 @@ module te_lookup
   logic [127:0]          sum_drain_data;
 
   logic [3:0]            bank_forward_valid;
+  logic [3:0][RowCopies-1:0] bank_forward_group;
   logic [3:0][255:0]     bank_forward;
   logic [3:0][4:0]       bank_forward_uniform;
   logic [3:0]            bank_pending_valid;
@@ -192,6 +196,7 @@ module te_lookup
     .probe_key    (r0_page[8:0]),
     .probe_select (1'b1),
     .forward_valid(sum_forward_valid),
+    .forward_group_valid(),
     .forward_data (sum_forward),
     .forward_extra(),
     .entry_valid  (),
@@ -211,16 +216,18 @@ module te_lookup
 
   for (genvar b = 0; b < 4; b++) begin : g_bank_buffer
     te_write_buffer #(
-      .Width    (256),
-      .KeyBits  (6),
-      .Depth    (4),
-      .ExtraBits(5)
+      .Width       (256),
+      .KeyBits     (6),
+      .Depth       (4),
+      .ExtraBits   (5),
+      .SelectCopies(RowCopies)
     ) u_buffer (
       .clk          (clk),
       .rst          (rst),
       .probe_key    (r0_page[5:0]),
       .probe_select ((r0_bank == 2'(b)) | r0_fold),
       .forward_valid(bank_forward_valid[b]),
+      .forward_group_valid(bank_forward_group[b]),
       .forward_data (bank_forward[b]),
       .forward_extra(bank_forward_uniform[b]),
       .entry_valid  (bank_key_valid[b]),
@@ -249,6 +256,7 @@ module te_lookup
     .probe_key    (r0_page[5:0]),
     .probe_select (1'b1),
     .forward_valid(tbtag_forward_valid),
+    .forward_group_valid(),
     .forward_data (tbtag_forward),
     .forward_extra(),
     .entry_valid  (),
@@ -418,10 +426,31 @@ module te_lookup
   assign tbtag_ahead = s2_valid & (((s2_kind == KindFillRow) & s2_last) | (s2_kind == KindBuildBlock))
                        & (s1_page[5:0] == s2_page[5:0]);
 
+  // The bank row is the buffered image where any bank buffer forwards, else the macro that
+  // s1_bank names. A buffer that does not forward gives zeros, so the row is an AND-OR of the
+  // four images and the four macros. Each group of RowBits bits takes its selects from its own
+  // copies of s1_bank (one-hot) and of the buffers' forward flags, so no select net crosses the row.
+  logic [RowCopies-1:0][3:0] s1_bank_copy_q;
+  logic [RowCopies-1:0]      group_forward;
+
+  always_ff @(posedge clk) begin
+    if (r0_valid) begin
+      for (int g = 0; g < RowCopies; g++) begin
+        s1_bank_copy_q[g] <= 4'd1 << r0_bank;
+      end
+    end
+  end
+
   always_comb begin
-    bank_row = bank_read_data[s1_bank];
-    if (|bank_forward_valid) begin
-      bank_row = bank_forward[0] | bank_forward[1] | bank_forward[2] | bank_forward[3];
+    bank_row = bank_forward[0] | bank_forward[1] | bank_forward[2] | bank_forward[3];
+    for (int g = 0; g < RowCopies; g++) begin
+      group_forward[g] = bank_forward_group[0][g] | bank_forward_group[1][g]
+                       | bank_forward_group[2][g] | bank_forward_group[3][g];
+      for (int b = 0; b < 4; b++) begin
+        bank_row[RowBits*g +: RowBits] = bank_row[RowBits*g +: RowBits]
+                                       | (bank_read_data[b][RowBits*g +: RowBits]
+                                          & {RowBits{s1_bank_copy_q[g][b] & ~group_forward[g]}});
+      end
     end
   end
 

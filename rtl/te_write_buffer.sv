@@ -3,19 +3,24 @@
 // four bank buffers share one) before it goes into the entry that holds the row, or into a free
 // entry. A DRAIN op copies one waiting entry into the macro. The probe is made in R0 and
 // registered, so the row that S2 forwards beside the macro data is picked from flip-flops. S3
-// itself forwards only from the write register, for the op directly ahead.
+// itself forwards only from the write register, for the op directly ahead. The forward and drain
+// selects are registered in SelectCopies copies, one for each group of Width / SelectCopies data
+// bits, so that no one select net has to reach across a wide row within the cycle.
 module te_write_buffer #(
   parameter int Width = 256,
   parameter int KeyBits = 6,
   parameter int Depth = 4,
   parameter int ExtraBits = 1,
-  localparam int CountBits = $clog2(Depth + 1)
+  parameter int SelectCopies = 1,
+  localparam int CountBits = $clog2(Depth + 1),
+  localparam int GroupBits = Width / SelectCopies
 ) (
   input  logic                          clk,
   input  logic                          rst,
   input  logic [KeyBits-1:0]            probe_key,
   input  logic                          probe_select,
   output logic                          forward_valid,
+  output logic [SelectCopies-1:0]       forward_group_valid,
   output logic [Width-1:0]              forward_data,
   output logic [ExtraBits-1:0]          forward_extra,
   output logic [Depth-1:0]              entry_valid,
@@ -32,6 +37,10 @@ module te_write_buffer #(
   output logic [CountBits-1:0]          used_count,
   output logic [CountBits-1:0]          drainable_count
 );
+
+  if (Width % SelectCopies != 0) begin : g_copies_check
+    $error("te_write_buffer: Width must be a multiple of SelectCopies");
+  end
 
   logic [Depth-1:0]                valid_q;
   logic [Depth-1:0]                draining_q;
@@ -90,12 +99,18 @@ module te_write_buffer #(
   assign capture = {Depth{drain}} & drain_pick_q;
   assign drain_valid = |drain_pick_q;
 
+  // The data bits take the pick from their group's copy
+  logic [SelectCopies-1:0][Depth-1:0] drain_pick_copy_q;
+
   always_comb begin
     drain_key = '0;
     drain_data = '0;
     for (int i = 0; i < Depth; i++) begin
       drain_key = drain_key | (key_q[i] & {KeyBits{drain_pick_q[i]}});
-      drain_data = drain_data | (data_q[i] & {Width{drain_pick_q[i]}});
+      for (int g = 0; g < SelectCopies; g++) begin
+        drain_data[GroupBits*g +: GroupBits] = drain_data[GroupBits*g +: GroupBits]
+                                             | (data_q[i][GroupBits*g +: GroupBits] & {GroupBits{drain_pick_copy_q[g][i]}});
+      end
     end
   end
 
@@ -170,10 +185,14 @@ module te_write_buffer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_pick_q <= '0;
+      drain_pick_copy_q <= '0;
       used_q <= '0;
       drainable_count_q <= '0;
     end else begin
       drain_pick_q <= drain_pick_next;
+      for (int g = 0; g < SelectCopies; g++) begin
+        drain_pick_copy_q[g] <= drain_pick_next;
+      end
       used_q <= used_next;
       drainable_count_q <= drainable_count_next;
     end
@@ -185,12 +204,14 @@ module te_write_buffer #(
   assign drainable_count = drainable_count_q;
 
   // Probe in R0 for the op entering S2: the entries as they will stand, and the write register,
-  // which will hold the image of the op now in S3
-  logic [Depth-1:0] hit_next;
-  logic [Depth-1:0] entry_select_q;
-  logic             pending_same_q;
-  logic             pending_select;
-  logic [Depth-1:0] entry_select;
+  // which will hold the image of the op now in S3. A write register image is newer than the
+  // entry it merges into, so an entry is selected only where the write register is not.
+  logic [Depth-1:0]                   hit_next;
+  logic [SelectCopies-1:0]            pending_valid_copy_q;
+  logic [SelectCopies-1:0]            pending_same_copy_q;
+  logic [SelectCopies-1:0][Depth-1:0] entry_hit_copy_q;
+  logic [SelectCopies-1:0]            pending_select;
+  logic [SelectCopies-1:0][Depth-1:0] entry_select;
 
   always_comb begin
     for (int i = 0; i < Depth; i++) begin
@@ -204,25 +225,44 @@ module te_write_buffer #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_select_q <= '0;
-      pending_same_q <= 1'b0;
+      pending_valid_copy_q <= '0;
+      pending_same_copy_q <= '0;
+      entry_hit_copy_q <= '0;
     end else begin
-      entry_select_q <= hit_next & {Depth{probe_select}};
-      pending_same_q <= probe_select & (write_key == probe_key);
+      for (int g = 0; g < SelectCopies; g++) begin
+        pending_valid_copy_q[g] <= write_valid;
+        pending_same_copy_q[g] <= probe_select & (write_key == probe_key);
+        entry_hit_copy_q[g] <= hit_next & {Depth{probe_select}};
+      end
     end
   end
 
-  // S2 forwarding; a write register image is newer than the entry it merges into
-  assign pending_select = pending_valid_q & pending_same_q;
-  assign entry_select = entry_select_q & {Depth{~pending_select}};
-  assign forward_valid = pending_select | (|entry_select_q);
+  // S2 forwarding, each group of data bits from its own copy of the selects
+  always_comb begin
+    for (int g = 0; g < SelectCopies; g++) begin
+      pending_select[g] = pending_valid_copy_q[g] & pending_same_copy_q[g];
+      entry_select[g] = entry_hit_copy_q[g] & {Depth{~pending_select[g]}};
+      forward_group_valid[g] = pending_select[g] | (|entry_hit_copy_q[g]);
+    end
+  end
+
+  assign forward_valid = forward_group_valid[0];
 
   always_comb begin
-    forward_data = pending_image & {Width{pending_select}};
-    forward_extra = pending_extra & {ExtraBits{pending_select}};
+    forward_extra = pending_extra & {ExtraBits{pending_select[0]}};
     for (int i = 0; i < Depth; i++) begin
-      forward_data = forward_data | (data_q[i] & {Width{entry_select[i]}});
-      forward_extra = forward_extra | (extra_q[i] & {ExtraBits{entry_select[i]}});
+      forward_extra = forward_extra | (extra_q[i] & {ExtraBits{entry_select[0][i]}});
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < SelectCopies; g++) begin
+      forward_data[GroupBits*g +: GroupBits] = pending_image[GroupBits*g +: GroupBits]
+                                             & {GroupBits{pending_select[g]}};
+      for (int i = 0; i < Depth; i++) begin
+        forward_data[GroupBits*g +: GroupBits] = forward_data[GroupBits*g +: GroupBits]
+                                               | (data_q[i][GroupBits*g +: GroupBits] & {GroupBits{entry_select[g][i]}});
+      end
     end
   end
 
