@@ -1069,3 +1069,9 @@ design's file list. Every run of the first full pass, from placement to the sign
 run, is made on it. After the freeze an RTL change needs a reason from a report, a
 review finding or a failing test, and its run record names that reason. The die area
 of 41,903 um2 (250.72 by 167.13 um) becomes a goal of the locked limits at the freeze.
+
+One change has been made since. The fourth full pass's sign-off setup report ended 241
+failing endpoints on S2's bank row register, behind about 700 ps of fan-out buffers on
+one select, so the bank row's selects are now kept in copies (see Write buffers and
+forwarding). The copies add 312 flip-flops, and the outline that 52% utilization gives
+grows to 251.10 by 167.40 um (42,034 um2).

@@ -38,6 +38,18 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# Shift mode, for the hold of the scan inputs, which functional mode does not time: on the fourth
+# full pass sign-off found 13 shift-mode hold misses from scan_in[0], worst -132 ps. Its
+# constraints replace the clocks, port delays and case analysis until the functional ones return.
+read_constraints constraints/shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_clock_slack global_route_shift
+repair_timing -hold -hold_margin $hold_margin
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
 # The clones and buffers of timing repair can break the slew limit at their inputs: on the third
 # full pass 18 pins were over it after this stage, worst 403 ps at a clone
 repair_design_with_scan_enable

@@ -104,6 +104,29 @@ detailed_placement
 check_placement -verbose
 write_db $build/legal.odb
 
+# Slack by clock at the slow corner, with ideal clocks
+proc report_placed_slack {stage} {
+    foreach clock {clk_mc hclk} {
+        set worst 0.0
+        set total 0.0
+        foreach path [find_timing_paths -path_group $clock -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+            set slack [get_property $path slack]
+            set worst [expr {min($worst, $slack)}]
+            set total [expr {$total + $slack}]
+        }
+        puts [format "Timing %s %s: WNS %.1f ps, TNS %.1f ps" $stage $clock $worst $total]
+    }
+}
+estimate_parasitics -placement
+report_placed_slack placed
+report_checks -path_delay max -path_group clk_mc
+
+# Setup repair on the placement estimate. The clock tree stage repairs again on the propagated
+# clocks, but a placement whose paths already fit keeps the tree's own repair small.
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
+check_placement -verbose
+
 # New buffers and ties on the supply, and every supply pin on its net
 global_connect
 set loose 0
@@ -175,17 +198,8 @@ foreach finding [sta::check_timing_cmd 1 1 0 0 0 0 0] {
     }
 }
 
-# Slack by clock at the slow corner
-foreach clock {clk_mc hclk} {
-    set worst 0.0
-    set total 0.0
-    foreach path [find_timing_paths -path_group $clock -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-        set slack [get_property $path slack]
-        set worst [expr {min($worst, $slack)}]
-        set total [expr {$total + $slack}]
-    }
-    puts [format "Timing %s: WNS %.1f ps, TNS %.1f ps" $clock $worst $total]
-}
+# Slack by clock at the slow corner, after repair
+report_placed_slack repaired
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -path_group clk_mc -fields {slew cap fanout}
 report_checks -path_delay max -path_group hclk

@@ -21,3 +21,6 @@ set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Cells the repair may not use beyond the kit-wide list
 set place_dont_use {ICG* DFFHQx4_ASAP7_75t_*}
+
+# Setup margin of the repair after placement, in ps
+set place_setup_margin 0
