@@ -91,28 +91,67 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each chain takes an equal share of its domain's flops in a strip from west to east. It runs north
-# through the western half of the strip and back south through the eastern half, so it starts and
-# ends near its scan pins on the south edge.
+# The nearest clock gate above a flop's clock pin, or the port where there is none
+proc gate_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set input [pass_through $inst]
+        if {$input eq ""} break
+        set net [$input getNet]
+    }
+    return port
+}
+
+# Chains follow the clock gates. A hop between flops of two gates crosses two subtrees of the
+# tree, whose insertion delays can differ by more than a flop's clock-to-Q: on the fourth full
+# pass, 1,648 of the 1,674 scan inputs that missed hold after the tree took their data from
+# another gate's flop. So each domain's flops are ordered by gate, gates from west to east by
+# the mean place of their flops, and each gate's flops in a serpentine of 20 um columns. The
+# chains then take equal shares of that order.
+set column_width [expr {20 * [$block getDefUnits]}]
 set order_file [open $build/scan_chains.txt w]
 foreach {clock indices} $scan_chains {
-    set flops {}
+    set by_gate [dict create]
     dict for {inst port} $domain_of {
-        if {$port eq $clock} { lappend flops [list {*}[centre $inst] $inst] }
+        if {$port eq $clock} {
+            dict lappend by_gate [gate_of [$inst findITerm CLK]] [list {*}[centre $inst] $inst]
+        }
     }
-    set flops [lsort -integer -index 0 $flops]
+    set gates {}
+    dict for {gate members} $by_gate {
+        set sum 0
+        foreach member $members {
+            incr sum [lindex $member 0]
+        }
+        lappend gates [list [expr {$sum / [llength $members]}] $gate]
+    }
+    set flops {}
+    foreach entry [lsort -integer -index 0 $gates] {
+        set gate [lindex $entry 1]
+        set keyed {}
+        foreach member [dict get $by_gate $gate] {
+            lassign $member x y inst
+            set column [expr {$x / $column_width}]
+            lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+        }
+        foreach member [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+            lappend flops [lindex $member 2]
+        }
+    }
     set count [llength $indices]
     set total [llength $flops]
     set start 0
     for {set k 0} {$k < $count} {incr k} {
         set chain [lindex $indices $k]
         set length [expr {$total / $count + ($k < $total % $count)}]
-        set strip [lrange $flops $start [expr {$start + $length - 1}]]
+        set members [lrange $flops $start [expr {$start + $length - 1}]]
         incr start $length
-        set half [expr {$length / 2}]
-        set north [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-        set south [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
-        set members [lmap entry [concat $north $south] { lindex $entry 2 }]
 
         # Move the last flop that may end the chain to its end
         for {set last [expr {$length - 1}]} {$last >= 0} {incr last -1} {
