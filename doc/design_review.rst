@@ -407,3 +407,17 @@ The first runs past placement found these in the flow and the floorplan.
      - The pins are forced to the die edge.
      - routing log (no pin outside the die)
 
+   * - P6
+     - high
+     - Scan chains were stitched by place alone, so most hops joined flops under different
+       clock gates. After the tree, 1,648 of the 1,674 scan inputs that missed hold took
+       their data from another gate's flop, and the clock stage's hold repair added about
+       11,000 to 18,000 cells on each full pass.
+     - Chains are ordered by clock gate, each gate's flops in serpentine columns.
+     - fifth full pass, clock stage (hold -48.3 ps on 2 endpoints after 10 hold buffers)
+   * - P7
+     - high
+     - One select flip-flop drove all 256 bits of S2's bank row through about 700 ps of
+       buffers, and 241 endpoints missed setup there after routing.
+     - The bank row's selects are kept in eight copies, one for each 32-bit group.
+     - fifth full pass, placement and sign-off slack check

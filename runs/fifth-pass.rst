@@ -16,13 +16,17 @@ The bank buffers' drain picks had the same shape toward the bank macros' write d
 endpoints, worst -94 ps). Commit 2f1bfbb keeps these selects in eight copies, one for each
 32-bit group of the row (the specification's Write buffers and forwarding section), and
 commit b99310d adds a setup repair to the placement stage and a shift-mode hold repair to
-the global-route stage. The bench, coverage and mutants checks pass on the new RTL. Mutant
-26 of the new draw survived the old bench and is caught by a new case in the errors run.
+the global-route stage. Commit 286172e orders the scan chains by clock gate (below). The
+bench, coverage and mutants checks pass on the new RTL. Mutant 26 of the new draw survived
+the old bench and is caught by a new case in the errors run.
 
 Placement
 ---------
 
-``make place`` at eight threads, on the flow and RTL of commit b99310d:
+``make place`` at eight threads, on the flow and RTL of commit b99310d (the scan order of
+commit 286172e changes the placement figures only slightly, see below). With the chains by
+gate the pass's placement has 71,451 instances (65,588 cells, 5,852 taps and end caps, 11
+macros) at 52.62% utilization, and its repair also ends at 0.0 ps.
 
 ======================================  ====================  ====================
 Figure                                  Fourth pass           Fifth pass
@@ -56,3 +60,62 @@ queue's valid into R0's request registers (-514.7 ps) and S2's summary-ahead fla
 pseudo-LRU bypass (-429.3 ps). The project's floorplan, utilization and Vt checks pass on the
 placed database, and ``signoff run --early`` on it passes (lock, placement, exceptions,
 constrained, sdc).
+
+Scan chains by clock gate
+-------------------------
+
+The fourth pass's clock stage found 9,866 hold violations (with its 15 ps margin), and its
+hold repair left -92.9 ps on 504 endpoints after adding about 18,000 cells. On that pass's
+tree, before repair, 1,674 scan inputs missed hold, and 1,648 of them took their data from a
+flop under another clock gate, whose insertion delay differed by up to 193 ps. Commit
+286172e orders each domain's flops by clock gate before the chains take their shares. The
+same RTL and flow were taken through the clock stage with both orders:
+
+======================================  ====================  ====================
+Figure                                  Chains by place       Chains by gate
+======================================  ====================  ====================
+Placed wire length (HPWL)               597,412 um            665,330 um
+clk_mc WNS before placement repair      -675.7 ps             -659.0 ps
+Hold endpoints found by the clock       10,593                2,854
+stage's repair (15 ps margin)
+After the clock stage's repair, hold    -199.9 ps, 1,616      -48.3 ps, 2
+                                        endpoints             endpoints
+After the clock stage's repair, setup   -0.6 ps               -9.3 ps
+Design area after the clock stage       22,901 um2            22,546 um2
+Hold cells after the clock stage        not counted           6,371 (18,557 on
+                                                              the fourth pass)
+======================================  ====================  ====================
+
+The chains by place were not taken further. The pass goes on with the chains by gate, on
+commit 286172e. The floorplan check passes on its placement (16 chains, 994 or 995 flops
+each on clk_mc).
+
+Global routing
+--------------
+
+``make route`` at eight threads. Global routing ends with no overflow and 30.3% of the
+tracks used (M2 43.7%, the highest). On the global-route parasitics, before repair, setup
+was -263.5 ps over 608 endpoints and hold -76.1 ps over 746. The functional repair then
+met setup (+0.076 ps on its own estimate) and left hold at +8.4 ps, and the shift-mode round
+found 47 hold endpoints (-28.8 ps) and added 62 hold buffers. The stage's closing report is
+worse than the repair left it::
+
+    Timing global_route_repaired clk_mc setup: WNS -280.6 ps, TNS -13076.1 ps, 160 endpoints
+    Timing global_route_repaired clk_mc hold: WNS -63.7 ps, TNS -10451.6 ps, 431 endpoints
+
+The setup misses end on the bank buffers' write-register valid (S3's write, the worst path
+at placement), and the hold misses on the AXI read-data registers (u_axi.r_data_q), port
+registers whose clocks also arrived late at the fourth pass's sign-off. Between the repair
+and that report the stage ran the shift-mode round, the second slew repair and an
+incremental global route. We have not yet found which step costs the 280 ps. On placement
+parasitics the same database's worst setup path is -77.7 ps, from req_addr through two of
+the shift round's hold buffers (hold14650, hold14651) into u_request.req_ready_q. The
+shift-mode round times the flops' D pins too, although scan_en selects SI in that mode, so
+it delays functional input paths.
+
+There are 8,472 hold cells after this stage (20,719 on the fourth pass) and 84,498
+instances (96,302).
+
+The repair_design step after the shift round warned (RSZ-0104) of 142 nets with one pin,
+122 of them named after the select copies. Synthesis set its keep attribute on the copies'
+wires as well as their flip-flops, so each copy kept an inverter whose output drives nothing.

@@ -11,26 +11,34 @@ in ASAP7 at 1.0 GHz.
 
 ![Final layout of the third full pass](runs/layout_third_pass.png)
 
-The design is **not signed off**. The RTL is frozen at commit 1434a6c (see the specification's
-RTL freeze section), at a die of 250.72 by 167.13 um (41,903 um2). Its third full pass ran from
-synthesis through detailed routing, the final views and the GDS with the flow of commit 93d9d0d
-and synthesis without FSM recoding, and a whole `signoff run` was made on it
-(`runs/third-pass.rst`, figures in `runs/signoff.csv`). The final netlist is equivalent to the
-synthesised one, passes all twelve bench runs at gate level and LVS, routes with no marker, and
-the static IR drop is now within its limit. Setup misses by 130 ps at SS, a few hold endpoints
-and 16 scan inputs miss hold, clk_mc port skew and two clock pins' slew miss, repair clones
-break the slew limit, and the RTL comparison failed because that pass's synthesis merged the
-words of register arrays. A fourth pass with the synthesis fix (commit e9a76e2) routed clean
-and its final netlist passes the RTL comparison (`runs/fourth-pass.rst`); only the checks that
-the fix bears on and the timing checks were run on it. Open items are listed in
+The design is **not signed off**. The RTL was frozen at commit 1434a6c (see the specification's
+RTL freeze section) and changed once since, at commit 2f1bfbb, where the fourth pass's setup
+report called for copies of the bank row's selects. The die is now 251.10 by 167.40 um (42,034
+um2). The last whole `signoff run` was made on the third full pass (RTL 1434a6c, flow 93d9d0d
+with synthesis without FSM recoding; `runs/third-pass.rst`, figures in `runs/signoff.csv`): its
+final netlist is equivalent to the synthesised one, passes all twelve bench runs at gate level
+and LVS, routes with no marker, and the static IR drop is within its limit. Setup missed by
+130 ps at SS, a few hold endpoints and 16 scan inputs missed hold, clk_mc port skew and two
+clock pins' slew missed, and repair clones broke the slew limit. A fourth pass with the
+synthesis fix of commit e9a76e2 passes the RTL comparison (`runs/fourth-pass.rst`).
+
+The fifth pass (commit 286172e, `runs/fifth-pass.rst`) runs on the new RTL with a setup repair
+at placement, scan chains ordered by clock gate, and a shift-mode hold round after global
+routing. Placement meets setup at SS after its repair (-659.0 ps before it), the clock stage
+leaves hold at -48.3 ps on 2 endpoints with 6,371 hold cells (18,557 on the fourth pass), and
+global routing ends with no overflow. Its global-route stage ends with setup at -280.6 ps and
+hold at -63.7 ps on the global-route parasitics, worse than its repair had left them. The
+routed results of this pass are not part of this record. Open items are listed in
 `signoff/pending` and below.
 
 ## Targets and results
 
 The flow figures come from the third full pass (RTL 1434a6c, flow 93d9d0d), recorded in
 `runs/third-pass.rst`; the sign-off figures from the whole `signoff run` on its final views,
-and the bench, coverage and mutant figures from the same run. `runs/runs.rst` has the table of
-runs.
+and the bench, coverage and mutant figures from the same run. The placed timing comes from the
+fifth pass. The bench, coverage and mutant checks also pass on the current RTL and bench (CI at
+commit 286172e's parent, b99310d, and the mutants run on the new bench). `runs/runs.rst` has the
+table of runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,7 +52,7 @@ runs.
 | Mutants caught | 85% of 30, 70% of 20 in control | passed (2 of 2 items) | signoff mutants check |
 | clk_mc setup at SS, 5% OCV | WNS at least 0 ps | -72.9 ps after global-route repair; -129.9 ps over 502 endpoints routed and extracted (missed) | signoff slack check |
 | Hold at SS and FF | WNS at least 0 ps | -10.0 ps at SS over 2 endpoints, -13.1 ps at FF over 92; shift -74.7 ps at SS over 16 (missed) | signoff slack check |
-| Placed timing at SS | clk_mc WNS at least -50 ps | -551.2 ps (missed) | third full pass, placement |
+| Placed timing at SS | clk_mc WNS at least -50 ps | 0.0 ps after the placement stage's setup repair (met); -659.0 ps on the estimate before it | fifth full pass, placement |
 | Clock port skew | 50 ps clk_mc, 125 ps hclk | clk_mc 79.1 ps at SS (missed); hclk passes | signoff clocks check |
 | Clock slew at TT | at most 60 ps | 62.1 ps on 2 of 14,722 pins (missed) | signoff clocks check |
 | Slew at SS | at most 320 ps | 461 ps, 542 pins over (missed) | signoff electrical check |
@@ -62,8 +70,11 @@ runs.
 
 Every miss is listed with its figure in `signoff/pending`. The main ones:
 
-- Timing after routing. Setup misses by up to 130 ps on 502 endpoints at SS, at S2's row
-  select, which placement leaves at -551 ps. The ECO stage now repairs the routed database (setup
+- Timing after routing. On the third pass setup missed by up to 130 ps on 502 endpoints at
+  SS, at S2's row select, which the copied selects of commit 2f1bfbb take off the worst paths.
+  On the fifth pass the global-route stage ends at -280.6 ps, at S3's write into the bank
+  buffers' write register, after its repair had met setup; the step that loses it is not
+  yet found. The ECO stage now repairs the routed database (setup
   to +0.2 ps on its own estimate) and routes only what it changed (`runs/eco-route.rst`), but
   on the third pass its detailed route stopped with DRT-1231 on a pin it had not touched, so
   no final views have come from it yet.
