@@ -119,3 +119,58 @@ instances (96,302).
 The repair_design step after the shift round warned (RSZ-0104) of 142 nets with one pin,
 122 of them named after the select copies. Synthesis set its keep attribute on the copies'
 wires as well as their flip-flops, so each copy kept an inverter whose output drives nothing.
+
+Detailed routing and sign-off
+-----------------------------
+
+Detailed routing took 1 h 13 min at eight threads and ended with 0 violations (38,630 in the
+first iteration), 871,600 um of wire and 1,002,864 vias. The final views and the GDS came
+from the routed database, without the ECO stage. A whole ``signoff run`` (``-j 6``) was
+started on them. The checks that had finished when this record was written:
+
+==============  ======  ============================================================================
+Check           Result  Figures
+==============  ======  ============================================================================
+structure       fail    a stale [[allow]] name (axi_awid[5]), removed in commit 695281b; with it
+                        removed, ``--only structure`` passes on the same views
+lock, size,     pass
+design, bench,
+placement,
+crossings,
+coverage, grid,
+equiv, lvs,
+parasitics,
+corners, power
+slack           open    setup SS -314.1 ps, 264 endpoints (TNS -18.92 ns), bank_pending[40] to a
+                        bank buffer's pending_valid_copy_q; output setup SS -85.4 ps at
+                        axi_araddr (31); hold SS -44.2 ps (107), TT -40.2 ps (308), FF -55.5 ps
+                        (427), all from axi_rdata into u_axi.r_data_q; shift hold SS -94.7 ps
+                        (111), scan_in[13] into a queue-data SI
+electrical      open    slew over 0.32 ns on 664 pins at SS (70 at TT, 106 at FF), worst 940 ps
+                        at u_axi.r_data_q[129]/D; one pin 0.5 fF over its capacitance limit
+==============  ======  ============================================================================
+
+The rtl, gatesim, clocks, ir and drc checks had not finished. The project's own checks on
+the final views:
+
+==============================  ==========================================================
+Check                           Result
+==============================  ==========================================================
+Scan shift (final netlist)      pass, 16 chains, longest 995 flops
+Reset X (final netlist)         pass, 9 control outputs known after both resets
+Vt mix                          pass, SLVT 5.26% placed, 5.73% final
+Utilization                     52.62% placed (pass), 56.67% final
+Clock report, SS                fail, clk_mc port registers up to 184.3 ps from the mean
+                                (u_axi.aw_len_q[0]), 651 problems; hclk within 25.3 ps
+Clock report, FF                fail, clk_mc port registers up to 132.7 ps, 478 problems
+Power ratios, TT                idle 8.6% of full load (pass), quarter load 41.7% (fail)
+==============================  ==========================================================
+
+The pass trades the S2 row family for the S3 write-register loop: setup TNS is about the
+third pass's (-18.9 against -19.7 ns) over half as many endpoints, but the worst path is
+184 ps worse, and it is the path that the global-route stage lost after its repair. The AXI
+port registers now arrive far from the clock's mean, which shows up as hold misses from
+axi_rdata, as the output setup miss at axi_araddr, and as the slew at r_data_q, where the
+hold buffers sit on long input nets. Next steps: find the global-route step that loses the
+repaired setup and repair setup once more at the end of that stage; keep the shift-mode
+hold round off the D pins; bring the AXI port registers back to the mean at the tree.

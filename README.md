@@ -9,7 +9,7 @@ summaries, tag blocks and level-1 pointers in 11 SRAM macros, walks the table on
 uniformity, and is configured over AHB-Lite on the north edge. It is one flat block, `tag_engine`,
 in ASAP7 at 1.0 GHz.
 
-![Final layout of the third full pass](runs/layout_third_pass.png)
+![Final layout of the fifth full pass](runs/layout_fifth_pass.png)
 
 The design is **not signed off**. The RTL was frozen at commit 1434a6c (see the specification's
 RTL freeze section) and changed once since, at commit 2f1bfbb, where the fourth pass's setup
@@ -26,9 +26,14 @@ The fifth pass (commit 286172e, `runs/fifth-pass.rst`) runs on the new RTL with 
 at placement, scan chains ordered by clock gate, and a shift-mode hold round after global
 routing. Placement meets setup at SS after its repair (-659.0 ps before it), the clock stage
 leaves hold at -48.3 ps on 2 endpoints with 6,371 hold cells (18,557 on the fourth pass), and
-global routing ends with no overflow. Its global-route stage ends with setup at -280.6 ps and
-hold at -63.7 ps on the global-route parasitics, worse than its repair had left them. The
-routed results of this pass are not part of this record. Open items are listed in
+global routing ends with no overflow. It routes with 0 violations, and on its final views
+the scan shift, the four-state reset simulation and signoff's equiv, lvs, bench and power
+checks pass. Setup misses by 314.1 ps at SS on 264 endpoints (TNS -18.92 ns, against -19.67
+on the third pass), at S3's write into the bank buffers' write register, a path that its
+global-route stage had repaired and then lost. The AXI port registers arrive up to 184 ps from
+the clock's mean, and hold from axi_rdata misses by up to 55.5 ps. The whole sign-off run on
+this pass had not finished when this was written; its finished checks are in the pass's
+record. Open items are listed in
 `signoff/pending` and below.
 
 ## Targets and results
