@@ -125,32 +125,39 @@ Detailed routing and sign-off
 
 Detailed routing took 1 h 13 min at eight threads and ended with 0 violations (38,630 in the
 first iteration), 871,600 um of wire and 1,002,864 vias. The final views and the GDS came
-from the routed database, without the ECO stage. A whole ``signoff run`` (``-j 6``) was
-started on them. The checks that had finished when this record was written:
+from the routed database, without the ECO stage. A whole ``signoff run --record`` (``-j 6``,
+47 min) was made on them and ended SIGNOFF FAIL: 23 checks passed (among them lock, size,
+design, bench, coverage, placement, crossings, grid, equiv, lvs, parasitics, corners, power,
+macros, ir, gatesim, constrained, sdc, routing, drc and goals), rtl and structure failed, and
+slack, clocks and electrical are open:
 
 ==============  ======  ============================================================================
 Check           Result  Figures
 ==============  ======  ============================================================================
 structure       fail    a stale [[allow]] name (axi_awid[5]), removed in commit 695281b; with it
                         removed, ``--only structure`` passes on the same views
-lock, size,     pass
-design, bench,
-placement,
-crossings,
-coverage, grid,
-equiv, lvs,
-parasitics,
-corners, power
+rtl             fail    7,873 of 14,783 registers' next states, 2 outputs (axi_arlen[1],
+                        axi_awlen[1]) and 1,366 macro inputs differ; 340 netlist registers have no
+                        partner, among them the select copies (drain_pick_copy_q ...), and 482 RTL
+                        registers have none (u_lookup.s3_page_q ...)
 slack           open    setup SS -314.1 ps, 264 endpoints (TNS -18.92 ns), bank_pending[40] to a
                         bank buffer's pending_valid_copy_q; output setup SS -85.4 ps at
                         axi_araddr (31); hold SS -44.2 ps (107), TT -40.2 ps (308), FF -55.5 ps
                         (427), all from axi_rdata into u_axi.r_data_q; shift hold SS -94.7 ps
                         (111), scan_in[13] into a queue-data SI
+clocks          open    clk_mc port skew 184.2 ps at SS (279 of 821 port registers over, worst
+                        u_axi.aw_len_q[0]), 151.9 ps at TT, 132.6 ps at FF; clock slew at TT
+                        110.3 ps on 46 of 15,039 pins (u_lookup.u_sum_buffer.data_q[358])
 electrical      open    slew over 0.32 ns on 664 pins at SS (70 at TT, 106 at FF), worst 940 ps
                         at u_axi.r_data_q[129]/D; one pin 0.5 fF over its capacitance limit
 ==============  ======  ============================================================================
 
-The rtl, gatesim, clocks, ir and drc checks had not finished. The project's own checks on
+The equiv check (final netlist against the synthesised one) passes, so the rtl failure lies
+between the RTL and synthesis: the check does not pair the kept select copies, and every
+difference it lists comes through unpaired registers. Its note points to keeping register
+names or listing moved ones under [[retimed]]; that has not been tried.
+
+The project's own checks on
 the final views:
 
 ==============================  ==========================================================

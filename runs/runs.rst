@@ -169,12 +169,12 @@ ideal clocks before the tree. Area is standard-cell area by Liberty, without mac
      - 23,480 (59%)
    * - :doc:`fifth-pass`
      - 2f1bfbb
-     - detailed routing, final views and GDS, most of a whole sign-off run; clock stage with chains by place and by gate
+     - detailed routing, final views, GDS and a whole sign-off run (SIGNOFF FAIL); clock stage with chains by place and by gate
      - -659.0 at placement, 0.0 after placement repair, -9.3 after the clock stage, -280.6 after the global-route stage, -314.1 routed and extracted
      - -155.8 at placement, -13.1 after the global-route stage, -18.9 routed and extracted
      - -48.3 ps on 2 endpoints after the clock stage (-199.9 ps on 1,616 with chains by place); routed -44.2 ps at SS, -55.5 ps at FF, shift -94.7 ps
      - 0 (30.3% of the tracks used); 0 router markers after detailed routing
-     - drc check not finished
+     - signoff drc passed
      - 71,451 placed instances; 84,498 after global routing
      - 22,808 (57%) after global routing
    * - :doc:`rtl-match`

@@ -32,8 +32,9 @@ checks pass. Setup misses by 314.1 ps at SS on 264 endpoints (TNS -18.92 ns, aga
 on the third pass), at S3's write into the bank buffers' write register, a path that its
 global-route stage had repaired and then lost. The AXI port registers arrive up to 184 ps from
 the clock's mean, and hold from axi_rdata misses by up to 55.5 ps. The whole sign-off run on
-this pass had not finished when this was written; its finished checks are in the pass's
-record. Open items are listed in
+this pass ended SIGNOFF FAIL with 23 checks passed. The RTL comparison fails, with every
+difference coming through unpaired registers, among them the copied selects, and a stale constant-output listing failed the
+structure check (removed since). Open items are listed in
 `signoff/pending` and below.
 
 ## Targets and results
@@ -52,7 +53,7 @@ table of runs.
 | Bench runs on RTL | all pass | 12 of 12 | signoff bench check |
 | Bench runs on the final netlist | all pass | 12 of 12 | signoff gatesim check |
 | Final netlist against the synthesised one | equivalent | equivalent | signoff equiv check |
-| Final netlist against the RTL | equivalent | passes on the fourth pass (8 of 46,725 points on random cycles); 8,244 registers differed on the third | signoff rtl check, fourth pass |
+| Final netlist against the RTL | equivalent | passed on the fourth pass (8 of 46,725 points on random cycles); fails on the fifth (7,873 registers differ, the select copies unpaired) | signoff rtl check, fourth and fifth passes |
 | Coverage on RTL | 90% of lines and branches | passed (3 of 3 items) | signoff coverage check |
 | Mutants caught | 85% of 30, 70% of 20 in control | passed (2 of 2 items) | signoff mutants check |
 | clk_mc setup at SS, 5% OCV | WNS at least 0 ps | -72.9 ps after global-route repair; -129.9 ps over 502 endpoints routed and extracted (missed) | signoff slack check |
