@@ -26,9 +26,11 @@ memory_map
 
 # A register named *_copy_q is one of several copies of a select, each of which drives its own
 # group of data bits so that no one net crosses a wide row. Its bits become single flip-flops kept
-# apart, since Yosys would otherwise merge copies with the same input into one.
+# apart, since Yosys would otherwise merge copies with the same input into one. The attribute goes on
+# the flip-flops alone: on the wires too, it kept an inverter on each copy's output that drove
+# nothing once mapping had read the flip-flop's inverted output directly (122 on the fifth full pass).
 techmap -map +/techmap.v w:*_copy_q %ci1:+\$dff\[Q\]
-setattr -set keep 1 w:*_copy_q %ci1:+\$_DFF_P_\[Q\]
+setattr -set keep 1 w:*_copy_q %ci1:+\$_DFF_P_\[Q\] w:* %d
 
 # The write ID's top bits are the same on every load, and Yosys would tie off a flip-flop with a
 # constant input and no reset. A zero start value for Yosys alone keeps them as the RTL's registers.
