@@ -928,8 +928,12 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer $clock_wire_layer
 write_db $build/cts_tree.odb
 
-# Budgets now count from the built tree
+# Budgets now count from the built tree. The port budgets' reference register is the one nearest
+# the mean clock arrival when the constraints are read, so the wires are estimated first: read
+# without parasitics, the fifth full pass's flow took a reference far from the mean that sign-off's
+# extracted layout gives, and its repairs missed the port hold and output setup that sign-off found.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -9,8 +9,6 @@ set build $::env(BUILD_DIR)
 
 read_db $build/cts.odb
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use [concat $dont_use $place_dont_use]
 
@@ -25,37 +23,70 @@ global_route -congestion_report_file $build/congestion.rpt -congestion_iteration
     -allow_congestion -verbose
 write_db $build/global_route_raw.odb
 
+# The constraints are read once the routed estimate is in, since their port budgets count from the
+# register nearest the mean clock arrival at that time (see flow/cts.tcl)
+estimate_parasitics -global_routing
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_clock_slack global_route
 
-# Repair on the routed estimate, with the touched nets routed again
-repair_design_with_scan_enable
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/congestion_repair_design.rpt
+# Each round of repair ends with the touched nets routed again and the cells legalised
+proc route_repaired {report} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report
+    estimate_parasitics -global_routing
+}
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Slew and capacitance on the routed estimate first, so that timing repair starts from legal nets
+repair_design_with_scan_enable
+route_repaired $build/congestion_repair_design.rpt
+report_clock_slack global_route_design
 
 # Shift mode, for the hold of the scan inputs, which functional mode does not time: on the fourth
 # full pass sign-off found 13 shift-mode hold misses from scan_in[0], worst -132 ps. Its
 # constraints replace the clocks, port delays and case analysis until the functional ones return.
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so under shift's case
+# analysis every register behind a gate goes untimed here, while sign-off times them: on the fifth
+# full pass sign-off found 111 shift-mode hold misses (-94.7 ps, scan_in[13] into the AXI queue)
+# that this round never saw. scan_en is left free for the repair. The port budgets then count
+# from a register chosen among the ungated ones, which is early, so the scan inputs' repair errs
+# on the side of more delay.
 read_constraints constraints/shift.sdc
 set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports $scan_enable_port]
+# The round is for the scan paths alone. With SE high a scan flop never captures D, and functional
+# mode has repaired the hold at every D pin, so the round leaves D pins out, for itself only: the
+# sign-off constraints keep those checks, since sign-off takes a port whose hold is cut as
+# unconstrained (an early run on the fifth pass's placement failed 'constrained' on 380 ports
+# with such a false path in constraints/shift.sdc). With the D pins in, the fifth full pass's
+# round put hold buffers on functional inputs (req_addr into the request register's D pins).
+set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+set_false_path -hold -to $scan_data_pins
 estimate_parasitics -global_routing
 report_clock_slack global_route_shift
 repair_timing -hold -hold_margin $hold_margin
+# Exceptions outlive the next read_sdc, so this one goes before the functional constraints return
+unset_path_exceptions -hold -to $scan_data_pins
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
-# The clones and buffers of timing repair can break the slew limit at their inputs: on the third
-# full pass 18 pins were over it after this stage, worst 403 ps at a clone
+# Functional setup, then hold
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+route_repaired $build/congestion_repair_timing.rpt
+report_clock_slack global_route_timing
+
+# The clones and buffers of timing repair can break the slew limit at their inputs (third full
+# pass: 18 pins, worst 403 ps at a clone), and on the fifth full pass the stage ended 240 ps worse
+# in setup than its timing repair had left it, after slew repair and legalisation. A last round of
+# each repair therefore works on the legalised result.
 repair_design_with_scan_enable
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/congestion_repair_timing.rpt
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+route_repaired $build/congestion_repair_last.rpt
 
 check_placement -verbose
 global_connect
