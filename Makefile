@@ -21,7 +21,8 @@ GLOBAL_ROUTE_INPUTS := $(BUILD)/cts.odb flow/global_route.tcl flow/slack.tcl flo
 	flow/settings/place.tcl constraints/func.sdc $(LIBRARIES)
 ROUTE_INPUTS := $(BUILD)/global_route.odb flow/detail_route.tcl flow/settings/route.tcl $(LIBRARIES)
 EXTRACT_INPUTS := $(BUILD)/routed.odb flow/extract.tcl $(LIBRARIES)
-ECO_INPUTS := $(BUILD)/routed.odb $(BUILD)/routed.spef flow/eco.tcl flow/slack.tcl flow/settings/route.tcl flow/settings/place.tcl \
+ECO_INPUTS := $(BUILD)/routed.odb $(BUILD)/routed.spef flow/eco.tcl flow/clock_eco.tcl flow/slack.tcl flow/settings/route.tcl \
+	flow/settings/place.tcl flow/settings/eco.tcl \
 	constraints/func.sdc constraints/shift.sdc $(LIBRARIES)
 # The final views come from the ECO's database; FINAL_SOURCE names another, such as the routed one
 FINAL_SOURCE ?= $(BUILD)/eco.odb

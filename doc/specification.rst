@@ -749,6 +749,15 @@ that serve it alone. After that the macro clocks are hung as above, using a stro
 buffer beside the chosen tree net's driver and a chain of small buffers where the net is
 early, corrected once from the timing.
 
+The estimate can miss what routing does to a long branch: on the fifth full pass the AXI
+port registers came out +175 ps from clk_mc's mean arrival at SS on the extracted layout,
+against +88 ps on the clock stage's estimate, behind seven of the tree builder's delay
+buffers that no balancing step had taken as the AXI branch's own. The ECO stage therefore
+starts with a clock ECO on the extracted parasitics (``flow/clock_eco.tcl``): root first,
+it takes out each delay buffer above port registers more than 25 ps late where the
+registers below would on average still arrive no earlier than the mean at SS and FF, and
+no port register below would be more than 25 ps early.
+
 Interfaces
 ----------
 

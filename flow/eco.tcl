@@ -4,7 +4,9 @@ set liberty_corners {slow SS fast FF}
 source flow/libraries.tcl
 source flow/settings/place.tcl
 source flow/settings/route.tcl
+source flow/settings/eco.tcl
 source flow/slack.tcl
+source flow/clock_eco.tcl
 set build $::env(BUILD_DIR)
 
 read_db $build/routed.odb
@@ -51,16 +53,42 @@ set before [snapshot]
 
 # Shift mode first, for the scan inputs that functional mode does not time. The functional
 # constraints read next replace its clocks, port delays and case analysis.
+# Each mode's constraints are read on the extracted parasitics, since their port budgets count from
+# the register nearest the mean clock arrival at that time (see flow/cts.tcl)
+renew_parasitics
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so under shift's case
+# analysis every register behind a gate goes untimed here, while sign-off times them: on the fifth
+# full pass sign-off found 111 shift-mode hold misses (-94.7 ps, scan_in[13] into the AXI queue)
+# that this round never saw. scan_en is left free for the repair. The port budgets then count
+# from a register chosen among the ungated ones, which is early, so the scan inputs' repair errs
+# on the side of more delay.
 read_constraints constraints/shift.sdc
 set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports $scan_enable_port]
+# The round is for the scan paths alone. With SE high a scan flop never captures D, and functional
+# mode has repaired the hold at every D pin, so the round leaves D pins out, for itself only: the
+# sign-off constraints keep those checks, since sign-off takes a port whose hold is cut as
+# unconstrained (an early run on the fifth pass's placement failed 'constrained' on 380 ports
+# with such a false path in constraints/shift.sdc). With the D pins in, the fifth full pass's
+# round put hold buffers on functional inputs (req_addr into the request register's D pins).
+set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+set_false_path -hold -to $scan_data_pins
 renew_parasitics
 report_clock_slack eco_shift_before
 repair_step repair_timing -hold -hold_margin $hold_margin
+# Exceptions outlive the next read_sdc, so this one goes before the functional constraints return
+unset_path_exceptions -hold -to $scan_data_pins
 
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 renew_parasitics
 report_clock_slack eco_before
+
+# Late port registers and clock pins with too much slew first (flow/clock_eco.tcl), since timing
+# repair works on the clock it finds
+set clock_eco_nets [clock_eco]
+lappend clock_eco_nets {*}[clock_slew_eco]
+report_clock_slack eco_clock
 repair_step repair_design_with_scan_enable
 repair_step repair_timing -setup -setup_margin $setup_margin
 repair_step repair_timing -hold -hold_margin $hold_margin
@@ -81,6 +109,9 @@ dict for {name state} $after {
             dict set touched [$net getName] $net
         }
     }
+}
+foreach name $clock_eco_nets {
+    dict set touched $name [$block findNet $name]
 }
 foreach net [dict values $touched] {
     set wire [$net getWire]
@@ -105,8 +136,42 @@ foreach net [$block getNets] {
 }
 puts "ECO: [expr {[dict size $after] - [dict size $before]}] instances added, [dict size $touched] nets freed, $unrouted nets to route"
 global_connect
-detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $detail_route_iterations \
-    -or_seed $router_seed -verbose 1
+# The edited block before detailed routing, for a look at what the repair did
+write_db $build/eco_placed.odb
+
+# The detailed router can stop with DRT-1231, a pin without an access point, on a net that the ECO
+# did not touch: on the third full pass u_lookup.g_bank_buffer[1].u_buffer.data_q[668]/D, ten
+# minutes in. The pin's net then loses its wires too, and the router runs again; the message names
+# the pin only in the log, which this stage writes to $build/eco.log.
+set route_rounds 0
+set freed_pins {}
+while {[catch {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $detail_route_iterations \
+                   -or_seed $router_seed -verbose 1} message]} {
+    incr route_rounds
+    set log [open $build/eco.log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if {$message ne "DRT-1231" || ![llength $pins] || $route_rounds > 5} {
+        error "ECO: detailed routing stopped: $message"
+    }
+    # The log gives the name as the database holds it, brackets escaped. A pin that stops the
+    # router again after its net was freed is beyond this remedy.
+    set pin [lindex $pins end]
+    if {$pin in $freed_pins} {
+        error "ECO: detailed routing stopped again at $pin after its net was freed"
+    }
+    lappend freed_pins $pin
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        error "ECO: detailed routing stopped at $pin, an instance that the database does not hold"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    puts "ECO: $pin has no access point; the wires of [$net getName] go and routing starts again"
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 write_db $build/eco.odb
 
 # Parasitics after the ECO, extracted once the database is written
