@@ -421,3 +421,49 @@ The first runs past placement found these in the flow and the floorplan.
        buffers, and 241 endpoints missed setup there after routing.
      - The bank row's selects are kept in eight copies, one for each 32-bit group.
      - fifth full pass, placement and sign-off slack check
+   * - P8
+     - high
+     - The flow's shift-mode hold rounds left every register behind a clock gate untimed:
+       OpenSTA passes no clock edge through a gate whose SE is held at 1. Sign-off found 111
+       shift-mode hold misses on the fifth pass (-94.7 ps at SS) that the rounds never saw.
+     - The rounds leave scan_en free, and leave the scan flops' D pins out for themselves.
+     - sixth full pass, global-route stage (4 shift-mode hold endpoints found and
+       repaired) and its routed views (sign-off: shift-mode hold -56.4 ps on 5 scan inputs,
+       open); an OpenROAD session on the fifth pass's routed database (-147.7 ps at the
+       AXI queue's first chain flop with scan_en free, no clock there with it held)
+   * - P9
+     - medium
+     - The port budgets' reference register (at_mean_arrival) was chosen when the
+       constraints were read, before any parasitics were in, at the clock, global-route and
+       ECO stages.
+     - Parasitics are estimated or read before the constraints.
+     - global-route stage on the fifth pass's clock-stage database, both orders (-241.3 ps
+       setup and -61.1 ps hold before repair, against -263.5 and -76.1)
+   * - P10
+     - high
+     - The global-route stage ended 240 ps worse in setup than its repair left it, after the
+       shift round, a slew repair and legalisation (fifth pass, -280.6 ps).
+     - Slew repair first, then shift, setup and hold, and a last round of each on the
+       legalised result.
+     - sixth full pass, global-route stage (setup met, hold -15.7 ps on 4 endpoints)
+   * - P11
+     - high
+     - The AXI port registers' clock arrived +175 ps from clk_mc's mean at SS on the fifth
+       pass's extracted layout (+88 ps on the clock stage's estimate), behind seven of the
+       tree builder's delay buffers, and 51 clock pins had more than 58 ps of slew at SS.
+     - A clock ECO at the start of the ECO stage takes out delay buffers above late port
+       registers and gives clock pins with too much slew a buffer of their own.
+     - ECO on the fifth pass's routed database (the buffer removal; the slew part was tried
+       on that database's estimate only), open until a sign-off run on its result
+   * - P12
+     - high
+     - The RTL comparison paired none of the select copies, nor the originals merged into
+       them, and left 7,873 registers' next states unproved on the fifth pass.
+     - The select registers are listed under ``[[retimed]]``, so what they feed rests on
+       the comparison's random runs.
+     - signoff rtl check on a fresh synthesis (passes; 8 of 48,783 points on random cycles)
+   * - P13
+     - low
+     - The keep attribute on the copies' wires held 122 inverters that drove nothing.
+     - The attribute goes on the copies' flip-flops alone.
+     - sixth full pass, global-route stage (single-pin nets only on 10 unread input ports)

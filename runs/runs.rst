@@ -177,6 +177,16 @@ ideal clocks before the tree. Area is standard-cell area by Liberty, without mac
      - signoff drc passed
      - 71,451 placed instances; 84,498 after global routing
      - 22,808 (57%) after global routing
+   * - :doc:`sixth-pass`
+     - 2f1bfbb
+     - detailed routing and final views from the routed database; slack, clocks and electrical checks
+     - -553.2 at placement, 0.0 after placement repair, met after the clock stage and the global-route stage, -99.6 routed and extracted
+     - -163.3 at placement, -5.73 routed and extracted
+     - routed: SS and TT met, FF -5.5 ps on 24 endpoints, shift -56.4 ps on 5
+     - 0 (29.4% of the tracks used); 0 router markers after detailed routing
+     - deck not run
+     - 71,418 placed instances; 82,823 after global routing
+     - 22,644 (56%) after global routing
    * - :doc:`rtl-match`
      - 1434a6c
      - synthesis and floorplan, rtl check only

@@ -9,7 +9,7 @@ summaries, tag blocks and level-1 pointers in 11 SRAM macros, walks the table on
 uniformity, and is configured over AHB-Lite on the north edge. It is one flat block, `tag_engine`,
 in ASAP7 at 1.0 GHz.
 
-![Final layout of the fifth full pass](runs/layout_fifth_pass.png)
+![Final layout of the sixth full pass](runs/layout_sixth_pass.png)
 
 The design is **not signed off**. The RTL was frozen at commit 1434a6c (see the specification's
 RTL freeze section) and changed once since, at commit 2f1bfbb, where the fourth pass's setup
@@ -37,6 +37,21 @@ difference coming through unpaired registers, among them the copied selects, and
 structure check (removed since). Open items are listed in
 `signoff/pending` and below.
 
+The sixth pass (RTL 2f1bfbb, flow commit be2b3b3, `runs/sixth-pass.rst`) times the flow's
+shift rounds as sign-off does (scan_en free, so that registers behind clock gates are timed),
+reads the port budgets after the parasitics, and repairs last at the global-route stage. Its
+global-route stage ends with setup met and hold at -15.7 ps on 4 endpoints (fifth: -280.6 and
+-63.7 ps). Routed with 0 violations and judged on views taken from the routed database without
+the ECO stage, setup misses by 99.6 ps at SS on 232 endpoints (TNS -5.73 ns), functional hold
+is met at SS and TT and misses by 5.5 ps at FF, shift-mode hold misses by 56.4 ps on 5 scan
+inputs, 835 pins are over the slew limit at SS (worst 395 ps), and the AXI port registers
+arrive up to 140.8 ps after clk_mc's mean (`scripts/clock_report.tcl`); sign-off's clk_mc
+port skew is 155.2 ps at SS and clock slew at TT 81.3 ps on 14 pins. Only the slack, clocks and
+electrical checks were run on it. The RTL comparison now passes on a fresh synthesis with the select copies listed
+under `[[retimed]]` (8 of 48,783 points rest on random cycles). The ECO stage, now with a clock
+ECO for late port registers and clock slew, stopped repeatedly in detailed routing (DRT-1231)
+when tried on the fifth pass, so no final views have come from it.
+
 ## Targets and results
 
 The flow figures come from the third full pass (RTL 1434a6c, flow 93d9d0d), recorded in
@@ -58,7 +73,7 @@ table of runs.
 | Mutants caught | 85% of 30, 70% of 20 in control | passed (2 of 2 items) | signoff mutants check |
 | clk_mc setup at SS, 5% OCV | WNS at least 0 ps | -72.9 ps after global-route repair; -129.9 ps over 502 endpoints routed and extracted (missed) | signoff slack check |
 | Hold at SS and FF | WNS at least 0 ps | -10.0 ps at SS over 2 endpoints, -13.1 ps at FF over 92; shift -74.7 ps at SS over 16 (missed) | signoff slack check |
-| Placed timing at SS | clk_mc WNS at least -50 ps | 0.0 ps after the placement stage's setup repair (met); -659.0 ps on the estimate before it | fifth full pass, placement |
+| Placed timing at SS | clk_mc WNS at least -50 ps | 0.0 ps after the placement stage's setup repair (met); -553.2 ps on the estimate before it | sixth full pass, placement |
 | Clock port skew | 50 ps clk_mc, 125 ps hclk | clk_mc 79.1 ps at SS (missed); hclk passes | signoff clocks check |
 | Clock slew at TT | at most 60 ps | 62.1 ps on 2 of 14,722 pins (missed) | signoff clocks check |
 | Slew at SS | at most 320 ps | 461 ps, 542 pins over (missed) | signoff electrical check |
