@@ -15,7 +15,7 @@ PDN_INPUTS := $(BUILD)/floorplan.odb flow/pdn.tcl flow/settings/pdn.tcl constrai
 PLACE_INPUTS := $(BUILD)/pdn.odb flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/settings/place.tcl \
 	flow/settings/floorplan.tcl constraints/func.sdc $(LIBRARIES)
 IR_INPUTS := $(BUILD)/pdn.odb flow/ir_floorplan.tcl flow/settings/pdn.tcl flow/settings/place.tcl constraints/func.sdc $(LIBRARIES)
-CTS_INPUTS := $(BUILD)/placed.odb flow/cts.tcl flow/slack.tcl flow/settings/cts.tcl flow/settings/place.tcl flow/settings/floorplan.tcl \
+CTS_INPUTS := $(BUILD)/placed.odb flow/cts.tcl flow/clock_eco.tcl flow/settings/eco.tcl flow/slack.tcl flow/settings/cts.tcl flow/settings/place.tcl flow/settings/floorplan.tcl \
 	constraints/func.sdc $(LIBRARIES)
 GLOBAL_ROUTE_INPUTS := $(BUILD)/cts.odb flow/global_route.tcl flow/slack.tcl flow/settings/route.tcl \
 	flow/settings/place.tcl constraints/func.sdc $(LIBRARIES)

@@ -1,6 +1,8 @@
-# Clock ECO on the routed block: port registers whose clock arrives late on the extracted layout are
-# moved towards the clock's mean arrival by taking out delay buffers that the tree builder put above
-# them. Sourced by flow/eco.tcl with the functional constraints and the extracted parasitics loaded.
+# Clock ECO: port registers whose clock arrives late are moved towards the clock's mean arrival by
+# taking out delay buffers that the tree builder put above them. Sourced by flow/cts.tcl, which runs
+# it on placement estimates before the port registers are hung on leaves of their own, and by
+# flow/eco.tcl, which runs it on the routed block's extracted parasitics. Both have the functional
+# constraints loaded.
 #
 # The fifth full pass's clock stage estimated the AXI port registers at +88 ps from clk_mc's mean
 # arrival at SS, and the extracted layout gave +175 ps: the tree builder had balanced the AXI group
@@ -180,7 +182,8 @@ proc eco_report_ports {stage ports mean_slow mean_fast} {
         $stage [llength $ports] $late $::clock_eco_tolerance $worst_slow $worst_fast]
 }
 
-proc clock_eco {} {
+# spef names the extracted parasitics to read after the edit, or is empty where estimates serve
+proc clock_eco {{spef {}}} {
     set block [ord::get_db_block]
     sta::worst_slack_cmd max
     # Pins by their database names, which carry no escapes
@@ -290,8 +293,10 @@ proc clock_eco {} {
     # The nets that lost a buffer keep their extracted values until they are routed again, so the
     # figures after are estimates
     estimate_parasitics -placement
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::build/routed.spef
+    if {$spef ne ""} {
+        foreach corner {slow fast} {
+            read_spef -corner $corner $spef
+        }
     }
     eco_report_ports after $ports $mean_slow $mean_fast
     return [dict keys $nets]

@@ -5,7 +5,9 @@ source flow/libraries.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/place.tcl
 source flow/settings/cts.tcl
+source flow/settings/eco.tcl
 source flow/slack.tcl
+source flow/clock_eco.tcl
 set build $::env(BUILD_DIR)
 
 read_db $build/placed.odb
@@ -486,6 +488,16 @@ detailed_placement
 # the first full pass's routed leaf nets were slower than even that estimate, and the clock report
 # reads it too.
 source $platform/setRC.tcl
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# Late port registers behind the tree builder's delay buffers (flow/clock_eco.tcl). The group and
+# branch balancing above takes out only delay buffers that serve one branch alone, and the port
+# leaves below can add delay but hang only on feeds inside their own group: on the sixth full pass
+# the AXI port registers stayed late behind seven delay buffers above the AXI group's leaf gates,
+# and came out up to 140.8 ps after clk_mc's mean arrival at SS on the extracted layout.
+clock_eco
+detailed_placement
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 

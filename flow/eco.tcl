@@ -19,13 +19,20 @@ set block [ord::get_db_block]
 # Parasitics of the routed block come from an extraction in a session of its own. An extraction in
 # this session drops the router's patches, after which detailed_route found shorts all over the
 # block and routed it again from scratch. Before each repair step every net gets a placement
-# estimate and then, where the extraction has it, its extracted value. Repair builds its trees from
-# global routes when the database holds any, and a net changed by an earlier step then has a route
-# that misses its pins (RSZ-0074), so the guides go, and the block is routed globally again once
-# the edits are placed.
-foreach net [$block getNets] {
-    $net clearGuides
+# estimate and then, where the extraction has it, its extracted value.
+#
+# The global router works incrementally from the routed block's own guides: it follows the nets
+# that the edits change and routes only those again at the end, and every other net keeps its
+# guides and its wires. An earlier form of this stage cleared every guide and routed the whole
+# block globally again; on the fifth pass's routed block its detailed routing then stopped three
+# times with DRT-1231 on pins of nets it had not touched, with more violations at each start.
+if {![grt::have_routes]} {
+    error "routed.odb holds no global routes"
 }
+dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
 proc renew_parasitics {} {
     estimate_parasitics -placement
     foreach corner {slow fast} {
@@ -73,6 +80,11 @@ unset_case_analysis [get_ports $scan_enable_port]
 # round put hold buffers on functional inputs (req_addr into the request register's D pins).
 set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
 set_false_path -hold -to $scan_data_pins
+# The scan inputs' hold is repaired with a margin of its own: the flow's reference register for the
+# port budgets is not sign-off's, and on the sixth full pass sign-off found 5 scan inputs 56.4 ps
+# short of hold in shift mode (scan_in[4]) after this round had met them with its 10 ps margin
+set_input_delay {*}[at_mean_arrival clk_mc] -min [expr {-$scan_input_hold_margin}] [get_ports {scan_in[0:14]}]
+set_input_delay {*}[at_mean_arrival hclk] -min [expr {-$scan_input_hold_margin}] [get_ports {scan_in[15]}]
 renew_parasitics
 report_clock_slack eco_shift_before
 repair_step repair_timing -hold -hold_margin $hold_margin
@@ -86,7 +98,7 @@ report_clock_slack eco_before
 
 # Late port registers and clock pins with too much slew first (flow/clock_eco.tcl), since timing
 # repair works on the clock it finds
-set clock_eco_nets [clock_eco]
+set clock_eco_nets [clock_eco $build/routed.spef]
 lappend clock_eco_nets {*}[clock_slew_eco]
 report_clock_slack eco_clock
 repair_step repair_design_with_scan_enable
@@ -120,11 +132,9 @@ foreach net [dict values $touched] {
     }
 }
 
-# Guides for every net. The detailed router keeps every wire it finds and routes the rest.
-dict for {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $build/congestion_eco.rpt -congestion_iterations $congestion_iterations
+# The changed nets are routed globally again; the detailed router keeps every wire it finds and
+# routes the rest
+global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
 
 # Repair can also drop the wires of nets that it tried and left unchanged, so more nets can be
 # routed than were freed above

@@ -64,6 +64,11 @@ unset_case_analysis [get_ports $scan_enable_port]
 # round put hold buffers on functional inputs (req_addr into the request register's D pins).
 set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
 set_false_path -hold -to $scan_data_pins
+# The scan inputs' hold is repaired with a margin of its own: the flow's reference register for the
+# port budgets is not sign-off's, and on the sixth full pass sign-off found 5 scan inputs 56.4 ps
+# short of hold in shift mode (scan_in[4]) after this round had met them with its 10 ps margin
+set_input_delay {*}[at_mean_arrival clk_mc] -min [expr {-$scan_input_hold_margin}] [get_ports {scan_in[0:14]}]
+set_input_delay {*}[at_mean_arrival hclk] -min [expr {-$scan_input_hold_margin}] [get_ports {scan_in[15]}]
 estimate_parasitics -global_routing
 report_clock_slack global_route_shift
 repair_timing -hold -hold_margin $hold_margin

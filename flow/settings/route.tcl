@@ -13,6 +13,9 @@ set router_seed 42
 # Repair margins in ps
 set setup_margin 0
 set hold_margin 10
+# Extra hold asked of the scan inputs in the shift-mode rounds, in ps (their minimum input delay is
+# lowered by this much for the flow's repair alone)
+set scan_input_hold_margin 75
 
 # Filler cells, widest first; decap after routing can break spacing to wires
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
