@@ -756,7 +756,11 @@ buffers that no balancing step had taken as the AXI branch's own. The ECO stage 
 starts with a clock ECO on the extracted parasitics (``flow/clock_eco.tcl``): root first,
 it takes out each delay buffer above port registers more than 25 ps late where the
 registers below would on average still arrive no earlier than the mean at SS and FF, and
-no port register below would be more than 25 ps early.
+no port register below would be more than 25 ps early. The clock stage runs the same rule
+on its placement estimates, after the branch balancing and before the port registers are
+hung on leaves of their own, so that the hanging starts from fewer late feeds. The ECO
+stage then routes globally from the routed block's own guides, incrementally, so that only
+the nets it changed get new guides and lose their wires.
 
 Interfaces
 ----------
