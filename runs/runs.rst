@@ -187,6 +187,16 @@ ideal clocks before the tree. Area is standard-cell area by Liberty, without mac
      - deck not run
      - 71,418 placed instances; 82,823 after global routing
      - 22,644 (56%) after global routing
+   * - :doc:`seventh-pass`
+     - 2f1bfbb
+     - final views from the routed database, whole sign-off run (SIGNOFF OPEN, 25 passed); ECO stage stopped in its global routing
+     - -553.2 at placement, 0.0 after placement repair, met after the clock stage and the global-route stage, -90.7 routed and extracted
+     - -163.3 at placement, -4.89 routed and extracted
+     - routed: SS and TT met, FF -8.1 ps on 34 endpoints, shift -57.8 ps on 5
+     - 0 (29.3% of the tracks used); 0 router violations after detailed routing
+     - signoff drc passed
+     - 71,418 placed instances; 81,725 after global routing and final
+     - 22,560 (56%) final
    * - :doc:`rtl-match`
      - 1434a6c
      - synthesis and floorplan, rtl check only
