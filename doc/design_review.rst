@@ -467,3 +467,29 @@ The first runs past placement found these in the flow and the floorplan.
      - The keep attribute on the copies' wires held 122 inverters that drove nothing.
      - The attribute goes on the copies' flip-flops alone.
      - sixth full pass, global-route stage (single-pin nets only on 10 unread input ports)
+   * - P14
+     - high
+     - The clock stage left port registers behind the tree builder's delay buffers above the
+       AXI group, which its branch balancing does not take as the group's own, and hold
+       repair then delayed the port inputs against that late clock.
+     - The clock stage runs the clock ECO's rule on its estimates before the port registers
+       are hung (5 delay buffers taken out on the seventh pass).
+     - seventh full pass: 5,612 hold cells after the clock stage (sixth: 6,316); clk_mc port
+       skew 116.0 ps at SS routed (sixth: 155.2), still open
+   * - P15
+     - high
+     - Shift-mode hold at the scan inputs reads met on the global-route stage's estimate and
+       misses on the extracted layout: on the seventh pass the first flop of a chain is
+       clocked 95 ps after the reference register, and 75 ps of extra hold asked at global
+       routing was not enough (sign-off: -57.8 ps on 5 scan inputs at SS).
+     - The ECO stage's shift round, on the extracted parasitics, reads sign-off's figure and
+       repairs it (+10.1 ps on its own reading); open until the ECO stage routes.
+     - seventh full pass, routed views and the ECO stage's log
+   * - P16
+     - high
+     - The ECO stage's detailed routing stopped with DRT-1231 after a whole-block global
+       route; with incremental global routing from the routed block's guides, the global
+       routing of the changed nets ran 43 minutes on the seventh pass's routed database
+       without finishing.
+     - None yet: the cause of the slow incremental routing was not found.
+     - seventh full pass, ECO stage (stopped), open

@@ -9,56 +9,42 @@ summaries, tag blocks and level-1 pointers in 11 SRAM macros, walks the table on
 uniformity, and is configured over AHB-Lite on the north edge. It is one flat block, `tag_engine`,
 in ASAP7 at 1.0 GHz.
 
-![Final layout of the sixth full pass](runs/layout_sixth_pass.png)
+![Final layout of the seventh full pass](runs/layout_seventh_pass.png)
 
 The design is **not signed off**. The RTL was frozen at commit 1434a6c (see the specification's
 RTL freeze section) and changed once since, at commit 2f1bfbb, where the fourth pass's setup
-report called for copies of the bank row's selects. The die is now 251.10 by 167.40 um (42,034
-um2). The last whole `signoff run` was made on the third full pass (RTL 1434a6c, flow 93d9d0d
-with synthesis without FSM recoding; `runs/third-pass.rst`, figures in `runs/signoff.csv`): its
-final netlist is equivalent to the synthesised one, passes all twelve bench runs at gate level
-and LVS, routes with no marker, and the static IR drop is within its limit. Setup missed by
-130 ps at SS, a few hold endpoints and 16 scan inputs missed hold, clk_mc port skew and two
-clock pins' slew missed, and repair clones broke the slew limit. A fourth pass with the
-synthesis fix of commit e9a76e2 passes the RTL comparison (`runs/fourth-pass.rst`).
+report called for copies of the bank row's selects. The die is 251.10 by 167.40 um (42,034 um2).
 
-The fifth pass (commit 286172e, `runs/fifth-pass.rst`) runs on the new RTL with a setup repair
-at placement, scan chains ordered by clock gate, and a shift-mode hold round after global
-routing. Placement meets setup at SS after its repair (-659.0 ps before it), the clock stage
-leaves hold at -48.3 ps on 2 endpoints with 6,371 hold cells (18,557 on the fourth pass), and
-global routing ends with no overflow. It routes with 0 violations, and on its final views
-the scan shift, the four-state reset simulation and signoff's equiv, lvs, bench and power
-checks pass. Setup misses by 314.1 ps at SS on 264 endpoints (TNS -18.92 ns, against -19.67
-on the third pass), at S3's write into the bank buffers' write register, a path that its
-global-route stage had repaired and then lost. The AXI port registers arrive up to 184 ps from
-the clock's mean, and hold from axi_rdata misses by up to 55.5 ps. The whole sign-off run on
-this pass ended SIGNOFF FAIL with 23 checks passed. The RTL comparison fails, with every
-difference coming through unpaired registers, among them the copied selects, and a stale constant-output listing failed the
-structure check (removed since). Open items are listed in
-`signoff/pending` and below.
+The last whole `signoff run` was made on the seventh full pass (RTL 2f1bfbb, flow commit
+91f549d, final views from the routed database; `runs/seventh-pass.rst`, figures in
+`runs/signoff.csv`). It ended **SIGNOFF OPEN** with 25 checks passed and no check failed: the
+final netlist is proved equal to the RTL and to the synthesised netlist, passes all twelve bench
+runs at gate level, routes with no violation, passes the DRC deck and LVS, and the static IR drop
+is within its limit. Open, each with its row in `signoff/pending`:
 
-The sixth pass (RTL 2f1bfbb, flow commit be2b3b3, `runs/sixth-pass.rst`) times the flow's
-shift rounds as sign-off does (scan_en free, so that registers behind clock gates are timed),
-reads the port budgets after the parasitics, and repairs last at the global-route stage. Its
-global-route stage ends with setup met and hold at -15.7 ps on 4 endpoints (fifth: -280.6 and
--63.7 ps). Routed with 0 violations and judged on views taken from the routed database without
-the ECO stage, setup misses by 99.6 ps at SS on 232 endpoints (TNS -5.73 ns), functional hold
-is met at SS and TT and misses by 5.5 ps at FF, shift-mode hold misses by 56.4 ps on 5 scan
-inputs, 835 pins are over the slew limit at SS (worst 395 ps), and the AXI port registers
-arrive up to 140.8 ps after clk_mc's mean (`scripts/clock_report.tcl`); sign-off's clk_mc
-port skew is 155.2 ps at SS and clock slew at TT 81.3 ps on 14 pins. Only the slack, clocks and
-electrical checks were run on it. The RTL comparison now passes on a fresh synthesis with the select copies listed
-under `[[retimed]]` (8 of 48,783 points rest on random cycles). The ECO stage, now with a clock
-ECO for late port registers and clock slew, stopped repeatedly in detailed routing (DRT-1231)
-when tried on the fifth pass, so no final views have come from it.
+- setup at SS misses by 90.7 ps on 227 endpoints (TNS -4.89 ns), worst into S2's bank-uniform flags;
+- hold misses by 8.1 ps at FF on 34 endpoints (worst from axi_rdata[15]), and shift-mode hold
+  by 57.8 ps at SS on 5 scan inputs;
+- clk_mc port skew is 116.0 ps at SS against 50 (worst an AXI write-data register, late), and clock slew at TT
+  79.9 ps on 20 pins against 60;
+- 826 pins are over the 0.32 ns slew limit at SS;
+- quarter-load power is 41.6% of full load against 40% (idle 8.8%, within its 15%).
+
+The ECO stage repairs all of these on its own reading of the extracted parasitics, which on the
+seventh pass matched sign-off's before its edits, but it has not yet given final views: on the
+fifth pass its detailed routing stopped with DRT-1231, and on the seventh its incremental global
+routing ran 43 minutes without finishing and was stopped.
+
+Earlier passes, in their records under `runs/`: the third pass (RTL 1434a6c) made the first
+whole run; the fifth ordered scan chains by clock gate (hold cells at the clock stage from
+18,557 to 6,371); the sixth timed the shift rounds as sign-off does and made the RTL comparison
+pass with the select copies under `[[retimed]]`; the seventh runs the clock ECO's rule at the
+clock stage (port skew 155.2 to 116.0 ps at SS).
 
 ## Targets and results
 
-The flow figures come from the third full pass (RTL 1434a6c, flow 93d9d0d), recorded in
-`runs/third-pass.rst`; the sign-off figures from the whole `signoff run` on its final views,
-and the bench, coverage and mutant figures from the same run. The placed timing comes from the
-fifth pass. The bench, coverage and mutant checks also pass on the current RTL and bench (CI at
-commit 286172e's parent, b99310d, and the mutants run on the new bench). `runs/runs.rst` has the
+Figures come from the seventh full pass (RTL 2f1bfbb, flow 91f549d, final views from the routed
+database) and its whole `signoff run`, unless the row names another run. `runs/runs.rst` has the
 table of runs.
 
 | Target | Specification | Measured | Run |
@@ -66,44 +52,42 @@ table of runs.
 | Summary-hit throughput | at least 1.0 request per cycle | 1.000 | signoff bench check, run `test=hits` |
 | Summary-hit latency | at most 4 cycles | 4 in every run | signoff bench check, all twelve runs |
 | Bench runs on RTL | all pass | 12 of 12 | signoff bench check |
-| Bench runs on the final netlist | all pass | 12 of 12 | signoff gatesim check |
+| Bench runs on the final netlist | all pass | 12 of 12, four start states each | signoff gatesim check |
 | Final netlist against the synthesised one | equivalent | equivalent | signoff equiv check |
-| Final netlist against the RTL | equivalent | passed on the fourth pass (8 of 46,725 points on random cycles); fails on the fifth (7,873 registers differ, the select copies unpaired) | signoff rtl check, fourth and fifth passes |
+| Final netlist against the RTL | equivalent | passed: 15,541 of 15,549 registers' next states proved; 8 of 48,783 compare points rest on 20,000 random cycles, with 0 differences in 64 random runs | signoff rtl check |
 | Coverage on RTL | 90% of lines and branches | passed (3 of 3 items) | signoff coverage check |
-| Mutants caught | 85% of 30, 70% of 20 in control | passed (2 of 2 items) | signoff mutants check |
-| clk_mc setup at SS, 5% OCV | WNS at least 0 ps | -72.9 ps after global-route repair; -129.9 ps over 502 endpoints routed and extracted (missed) | signoff slack check |
-| Hold at SS and FF | WNS at least 0 ps | -10.0 ps at SS over 2 endpoints, -13.1 ps at FF over 92; shift -74.7 ps at SS over 16 (missed) | signoff slack check |
-| Placed timing at SS | clk_mc WNS at least -50 ps | 0.0 ps after the placement stage's setup repair (met); -553.2 ps on the estimate before it | sixth full pass, placement |
-| Clock port skew | 50 ps clk_mc, 125 ps hclk | clk_mc 79.1 ps at SS (missed); hclk passes | signoff clocks check |
-| Clock slew at TT | at most 60 ps | 62.1 ps on 2 of 14,722 pins (missed) | signoff clocks check |
-| Slew at SS | at most 320 ps | 461 ps, 542 pins over (missed) | signoff electrical check |
-| Utilization | 52% | 52.39% placed, 57.96% final | `scripts/check_utilization.tcl` |
-| Outline | 3:2 | 250.72 x 167.13 um | third full pass |
-| Placed instances | about 71,000 (corrected from the planned 50,000) | 71,238 (65,382 cells, 5,845 taps and end caps, 11 macros) | third full pass |
-| SLVT share | at most 25% of cells | 5.06% placed, 5.43% final | `scripts/check_vt.tcl` |
-| Scan shift | every chain | 16 chains shift their pattern back on the final netlist | `scripts/scan_shift.py` |
-| Port-register clock arrival | within 30 ps of the mean at SS and FF | clk_mc worst 79.2 ps at SS, 92 problems (missed); hclk within 24.1 ps | `scripts/clock_report.tcl` on the final database with extracted parasitics |
-| Static IR drop | at most 2.4% at full load | VDD 1.32%, VSS 2.08% | signoff ir check |
-| Idle and quarter-load power | at most 15% and 40% of full load | 9.2% and 41.3% (quarter load missed) | `make check-power-ratios` on the final netlist |
-| Routing | no overflow, DRC and LVS clean | zero overflow, no router marker, no deck marker judged, LVS passed | signoff routing, drc and lvs checks |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90% | signoff mutants check |
+| clk_mc setup at SS, 5% OCV | WNS at least 0 ps | -90.7 ps over 227 endpoints, TNS -4.89 ns (missed); met at the end of the global-route stage on its estimate | signoff slack check |
+| Hold at SS, TT and FF | WNS at least 0 ps | met at SS and TT; -8.1 ps at FF over 34; shift -57.8 ps at SS over 5 (missed) | signoff slack check |
+| Placed timing at SS | clk_mc WNS at least -50 ps | 0.0 ps after the placement stage's setup repair (met); -553.2 ps on the estimate before it | seventh full pass, placement |
+| Clock port skew | 50 ps clk_mc, 125 ps hclk | clk_mc 116.0 ps at SS, 89.9 TT, 75.6 FF (missed); hclk passes | signoff clocks check |
+| Clock slew at TT | at most 60 ps | 79.9 ps on 20 of 15,039 pins (missed) | signoff clocks check |
+| Slew at SS | at most 320 ps | 377 ps, 826 pins over (missed) | signoff electrical check |
+| Utilization | 52% | 52.61% placed, 56.06% final | `scripts/check_utilization.tcl` |
+| Outline | 3:2 | 251.10 x 167.40 um | floorplan |
+| Placed instances | about 71,000 (corrected from the planned 50,000) | 71,418 (65,555 cells, 5,852 taps and end caps, 11 macros); 81,725 final | seventh full pass |
+| SLVT share | at most 25% of cells | 5.35% placed, 5.81% final | `scripts/check_vt.tcl` |
+| Scan shift | every chain | 16 chains shift their pattern back on the final netlist (longest 995 flops) | `scripts/scan_shift.py` |
+| Reset | no unknown control output after reset | 9 control outputs known for 1,000 cycles after both resets | `scripts/reset_x.py` |
+| Port-register clock arrival | within 30 ps of the mean at SS and FF | clk_mc worst 116.1 ps at SS (missed); hclk 35.3 ps (missed); FF half not run | `scripts/clock_report.tcl` on the final database with extracted parasitics |
+| Static IR drop | at most 2.4% at full load | VDD 1.27%, VSS 2.00% | signoff ir check |
+| Idle and quarter-load power | at most 15% and 40% of full load | 8.8% and 41.6% (quarter load missed) | `make check-power-ratios` on the final netlist |
+| Routing | no overflow, DRC and LVS clean | zero overflow, no router violation, DRC deck and LVS passed | signoff routing, drc and lvs checks |
 
 ## Open items
 
 Every miss is listed with its figure in `signoff/pending`. The main ones:
 
-- Timing after routing. On the third pass setup missed by up to 130 ps on 502 endpoints at
-  SS, at S2's row select, which the copied selects of commit 2f1bfbb take off the worst paths.
-  On the fifth pass the global-route stage ends at -280.6 ps, at S3's write into the bank
-  buffers' write register, after its repair had met setup; the step that loses it is not
-  yet found. The ECO stage now repairs the routed database (setup
-  to +0.2 ps on its own estimate) and routes only what it changed (`runs/eco-route.rst`), but
-  on the third pass its detailed route stopped with DRT-1231 on a pin it had not touched, so
-  no final views have come from it yet.
-- Clock tree. clk_mc port skew is 79 ps at SS against 50, at the AXI write-data and address
-  registers, and hold repair at the clock stage stops with endpoints left. The quarter-load
-  power (41.3% of full load) carries the tree and its hold buffers.
-- Electrical. 542 pins over the 0.32 ns slew limit at SS, at the inputs of repair clones. Both
-  the global-route stage and the ECO now repair slew after timing repair (commit 182eb8d).
+- Timing after routing: setup, FF and shift-mode hold, as above. The ECO stage's readings on the
+  extracted parasitics match sign-off's, and its repairs meet them on those readings, but its
+  global routing of the changed nets has not finished (`runs/seventh-pass.rst`).
+- Clock tree: clk_mc port skew (worst an AXI write-data register, late) and clock slew at
+  TT. The ECO stage's clock ECO took the worst port register from 116.1 to 73.6 ps off the mean
+  on its estimate; not yet routed.
+- Electrical: 826 pins over the slew limit at SS (worst a bank buffer's data input; at TT and FF a
+  repair clone); the ECO stage's slew repair has not yet routed either.
+- Quarter-load power, 41.6% of full load against 40%. No RTL change has been made for it since
+  the freeze.
 - Mutants: the check passes. Three survivors are argued equivalent in `signoff/pending`; the
   mutants check itself left them undecided.
 - Hand-off views (`make handoff`) have not been produced.
