@@ -491,5 +491,6 @@ The first runs past placement found these in the flow and the floorplan.
        route; with incremental global routing from the routed block's guides, the global
        routing of the changed nets ran 43 minutes on the seventh pass's routed database
        without finishing.
-     - None yet: the cause of the slow incremental routing was not found.
+     - None yet: a 20-buffer test on the same database rerouted in under a second, so the
+       cause lies in the ECO's edits and was not found.
      - seventh full pass, ECO stage (stopped), open

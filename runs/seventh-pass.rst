@@ -114,7 +114,11 @@ for 43 minutes on one thread, in FastRoute's maze routing (read from the process
 the run was stopped unfinished so that the session's sign-off runs could end in time; the stage
 wrote nothing after its legalisation. Every one of the routed database's 77,030 signal nets has
 guides. The same script on this pass's global-route database (above) had finished its global
-routing in a few minutes, so what makes the routed database slow was not found. No final views
+routing in a few minutes. A test on the routed database, in a session of its own, that put 20
+buffers on 20 nets between ``global_route -start_incremental`` and ``-end_incremental`` rerouted
+32 nets in under a second (12 s to start), so the incremental routing itself works there, and
+what made the ECO's routing slow (its clock-net edits, the number of nets, or congestion that
+the maze router kept working at) was not found. No final views
 have come from the ECO stage, and the figures below are from the routed database.
 
 Whole sign-off run and the project's checks
