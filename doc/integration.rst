@@ -105,8 +105,9 @@ estimate, so 22 mW for the eleven of them.
 Views
 -----
 
-``make views`` builds the hand-off views from the signed-off database, under
-build/tag_engine/.
+``make handoff`` writes the hand-off views of the final database under
+build/tag_engine/handoff/. The block is not yet signed off, so these views come from a
+database with open sign-off items (see the README).
 
 =======  =========================================================
 View     Contents
@@ -114,7 +115,7 @@ View     Contents
 GDS      the layout
 netlist  the final Verilog netlist, scan stitched
 LEF      the abstract: outline, pins by edge and layer, blockages
-Liberty  the timing model for clk_mc and hclk, in both modes
+Liberty  timing models for clk_mc and hclk at SS, TT and FF, functional mode
 SPEF     parasitics of the final netlist
 SDC      the constraints by mode (func and shift)
 =======  =========================================================

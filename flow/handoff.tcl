@@ -12,6 +12,11 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 
+# The model is written without the drivers of the block's own constraints: with them, the clock
+# port's driving cell is counted into every arc, and a top that times hold from the model reads it
+# about 25 ps too optimistic. The top applies its own drivers.
+set_input_transition 0 [all_inputs]
+
 # One corner a session, so the model carries only this corner's delays
 write_timing_model -library_name tag_engine_[string tolower $liberty_corner] -cell_name tag_engine \
     $out/tag_engine_[string tolower $liberty_corner].lib
