@@ -107,7 +107,24 @@ repair_step repair_timing -hold -hold_margin $hold_margin
 
 # The clones and buffers of timing repair can break the slew limit at their inputs
 repair_step repair_design_with_scan_enable
+
+# Only new and resized cells move in legalisation. Unchanged cells are locked meanwhile, since
+# every cell that moves costs its nets their wires. On the seventh pass's routed block, with every
+# cell free, legalisation left 4,033 nets to free and the incremental global route of 2,628 of them
+# ran over 40 minutes in maze routing without an end; with the lock, 1,253 nets were freed and 683
+# routed again in 3 s with no overflow.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets on new, resized or moved instances lose their wires and are routed again
@@ -133,8 +150,9 @@ foreach net [dict values $touched] {
 }
 
 # The changed nets are routed globally again; the detailed router keeps every wire it finds and
-# routes the rest
-global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+# routes the rest. The overflow rounds are bounded, so that nets that find no room stop the stage
+# with an overflow error in place of a long maze search.
+global_route -end_incremental -congestion_iterations 10 -congestion_report_file $build/congestion_eco.rpt
 
 # Repair can also drop the wires of nets that it tried and left unchanged, so more nets can be
 # routed than were freed above
