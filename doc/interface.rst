@@ -339,9 +339,6 @@ block never crosses a 4 KB boundary, since it is 128 bytes and aligned.
   burst are never interleaved with another's.
 * R beats may interleave across IDs and arrive in any order across IDs, and B
   responses likewise. rready and bready may be held low while the manager has no room.
-  They are also low while the manager's clock group sleeps with only responses
-  outstanding. A response that arrives then is taken at the second edge after the first
-  edge at which its valid is seen.
 * A response of SLVERR or DECERR (bit 1 set) is an error. A read with an error on any
   beat counts as one error. EXOKAY is treated as OKAY, since the engine never makes an
   exclusive access.

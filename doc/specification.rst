@@ -706,14 +706,6 @@ macros could change, counting inputs that a neighbour's registered valid announc
 the next edge. The lookup wake is set while R0 to S4 hold anything or a response waits
 for rsp_ready.
 
-Two groups sleep through their longest waits. The walker's entries sleep while they
-wait for AXI data, the compaction writer or the S3 result of their own op, and the
-lookup side opens the walker gate only for the two edges at which the walker takes and
-then acts on an S3 result. The AXI group sleeps while its reads and writes wait for
-their responses. rready and bready are then low, and a register on the ungated branch
-samples axi_rvalid and axi_bvalid and wakes the group, so a response that arrives
-during the sleep is taken two cycles later than it would be with the group awake.
-
 The ungated branch is built to the same insertion delay as the gated subtrees, so
 every register on a port path sits within 30 ps of the mean arrival at SS and FF. An
 enable launched at a leaf (about 300 ps of insertion delay) must reach a gate whose
@@ -1096,10 +1088,3 @@ failing endpoints on S2's bank row register, behind about 700 ps of fan-out buff
 one select, so the bank row's selects are now kept in copies (see Write buffers and
 forwarding). The copies add 312 flip-flops, and the outline that 52% utilization gives
 grows to 251.10 by 167.40 um (42,034 um2).
-
-A second change followed the seventh full pass, whose gate-level power run put
-quarter-load standard-cell power at 41.6% of full load, over the 40% limit, with the
-clock network at about 61% of it. The walker and AXI groups now sleep through their
-waits (see Clock structure and gating). This adds two flip-flops, the walker's result
-wake in the request stage and one on the ungated branch that samples the AXI response
-valids.

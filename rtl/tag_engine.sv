@@ -98,7 +98,6 @@ module tag_engine #(
   logic hclk_config;
   logic lookup_wake;
   logic tagblock_wake;
-  logic result_wake;
   logic walker_wake;
   logic axi_wake;
   logic compaction_wake;
@@ -306,8 +305,7 @@ module tag_engine #(
     .s3_bank_quiet   (s3_bank_quiet),
     .sweep           (sweep),
     .lookup_wake     (lookup_wake),
-    .tagblock_wake   (tagblock_wake),
-    .result_wake     (result_wake)
+    .tagblock_wake   (tagblock_wake)
   );
 
   logic [1:0]        sum_enable;
@@ -580,7 +578,7 @@ module tag_engine #(
     .l1_base              (l1_base),
     .walker_idle          (walker_idle),
     .errors               (errors),
-    .result_wake          (result_wake),
+    .lookup_wake          (lookup_wake),
     .walker_wake          (walker_wake),
     .read_request_valid   (read_request_valid),
     .read_request_ready   (read_request_ready),
@@ -679,7 +677,6 @@ module tag_engine #(
     .MISS_ENTRIES(MISS_ENTRIES)
   ) u_axi (
     .clk                  (clk_axi),
-    .wake_clk             (clk_mc),
     .rst                  (rst),
     .axi_attr             (axi_attr),
     .read_request_valid   (read_request_valid),

@@ -10,7 +10,6 @@ module te_axi_manager
   parameter int MISS_ENTRIES = 8
 ) (
   input  logic                 clk,
-  input  logic                 wake_clk,
   input  logic                 rst,
   input  logic [14:0]          axi_attr,
 
@@ -203,7 +202,6 @@ module te_axi_manager
 
   logic                 wake_q;
   logic                 wake_next;
-  logic                 response_seen_q;
 
   // AR
   assign read_request_ready = ~ar_valid_q;
@@ -273,8 +271,7 @@ module te_axi_manager
   // R credit: queued rows, the captured beat and the beat that ready may still admit.
   // Counting every beat as a block beat keeps the queue from overflowing without
   // looking at the port in this path. rready stays low while no read is open, so it is
-  // 0 through reset and the sweep that follows. It also stays low while the group is about
-  // to sleep, because a beat taken at a gated edge would be lost.
+  // 0 through reset and the sweep that follows.
   assign read_credit = 3'(queue_count_q) + 3'(r_valid_q) + 3'(rready_q);
 
   always_ff @(posedge clk) begin
@@ -282,7 +279,7 @@ module te_axi_manager
       rready_q <= 1'b0;
       r_valid_q <= 1'b0;
     end else begin
-      rready_q <= (read_credit < 3'(RowDepth)) & ((reads_open_q != 6'd0) | read_load) & wake_next;
+      rready_q <= (read_credit < 3'(RowDepth)) & ((reads_open_q != 6'd0) | read_load);
       r_valid_q <= axi_rvalid & rready_q;
     end
   end
@@ -543,13 +540,13 @@ module te_axi_manager
     end
   end
 
-  // B, ready only while a write is open and the group stays awake
+  // B, ready only while a write is open
   always_ff @(posedge clk) begin
     if (rst) begin
       bready_q <= 1'b0;
       b_valid_q <= 1'b0;
     end else begin
-      bready_q <= ((writes_open_q != 6'd0) | write_load) & wake_next;
+      bready_q <= (writes_open_q != 6'd0) | write_load;
       b_valid_q <= axi_bvalid & bready_q;
     end
   end
@@ -568,23 +565,14 @@ module te_axi_manager
 
   // Wake for the next edge. The requests of the walker and the compaction writer come from
   // their registers, so they open the gate directly. The wake register starts set, so the
-  // first edge after reset runs. Open reads and writes alone do not keep the group awake:
-  // rready and bready are low while it sleeps, and a response waiting on the port is
-  // registered on the ungated clock and wakes it, so its handshake comes two edges later.
-  always_ff @(posedge wake_clk) begin
-    if (rst) begin
-      response_seen_q <= 1'b0;
-    end else begin
-      response_seen_q <= axi_rvalid | axi_bvalid;
-    end
-  end
-
+  // first edge after reset runs.
   assign wake_next = ar_valid_q
                    | read_load
                    | aw_valid_q
                    | job_active_q
                    | write_load
-                   | response_seen_q
+                   | (reads_open_q != 6'd0)
+                   | (writes_open_q != 6'd0)
                    | r_valid_q
                    | word_valid_q
                    | read_error_q
@@ -599,7 +587,7 @@ module te_axi_manager
     end
   end
 
-  assign axi_wake = wake_q | read_request_valid | write_request_valid | response_seen_q;
-  assign axi_idle = ~wake_q & (reads_open_q == 6'd0) & (writes_open_q == 6'd0);
+  assign axi_wake = wake_q | read_request_valid | write_request_valid;
+  assign axi_idle = ~wake_q;
 
 endmodule

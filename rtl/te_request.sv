@@ -2,8 +2,7 @@
 // It runs the engine state (sweep after reset, settings load, run, drain after a disable and the
 // sweep that follows), fills R0 each cycle from the port or from the highest internal op, and
 // raises req_ready one cycle ahead only when admission has room for the request it promises.
-// It also drives the wake enables of the lookup and tag-block clock groups, and the walker's
-// result wake.
+// It also drives the wake enables of the lookup and tag-block clock groups.
 module te_request
   import te_pkg::*;
 (
@@ -53,8 +52,7 @@ module te_request
   input  logic                s3_bank_quiet,
   output logic                sweep,
   output logic                lookup_wake,
-  output logic                tagblock_wake,
-  output logic                result_wake
+  output logic                tagblock_wake
 );
 
   localparam int ResponseDepth = 8;
@@ -93,7 +91,6 @@ module te_request
   logic        walker_taken_q;
   logic        lookup_wake_q;
   logic        tagblock_wake_q;
-  logic        result_wake_q;
 
   shadow_t     r0_shadow_q;
   shadow_t     s1_shadow_q;
@@ -631,9 +628,7 @@ module te_request
   // ------------------------------------------------------------------
   // Wakes for the next edge. The lookup group runs while any stage or the response queue holds
   // something, and while a walker op waits, because the op payload is taken on that clock. The
-  // tag-block group runs only for an R0 op that reads or writes a bank or the tag array. The
-  // walker captures an op's result at the edge that ends its s2_shadow_q cycle and acts on it at
-  // the edge after, so its result wake follows the S1 and S2 shadows one cycle ahead.
+  // tag-block group runs only for an R0 op that reads or writes a bank or the tag array.
 
   logic next_touches_block;
 
@@ -645,17 +640,14 @@ module te_request
     if (rst) begin
       lookup_wake_q <= 1'b1;
       tagblock_wake_q <= 1'b1;
-      result_wake_q <= 1'b1;
     end else begin
       lookup_wake_q <= next_shadow.valid | r0_shadow_q.valid | s1_shadow_q.valid | s2_shadow_q.valid
                        | s3_shadow_q.valid | (response_count != 4'd0) | walker_op_valid;
       tagblock_wake_q <= next_touches_block;
-      result_wake_q <= s1_shadow_q.valid | s2_shadow_q.valid;
     end
   end
 
   assign lookup_wake = lookup_wake_q;
   assign tagblock_wake = tagblock_wake_q;
-  assign result_wake = result_wake_q;
 
 endmodule

@@ -41,7 +41,7 @@ module te_walker
   input  logic [26:0]                           l1_base,
   output logic                                  walker_idle,
   output logic [15:0]                           errors,
-  input  logic                                  result_wake,
+  input  logic                                  lookup_wake,
   output logic                                  walker_wake,
 
   // AXI manager: reads
@@ -1287,8 +1287,7 @@ module te_walker
   logic                    neighbour_events;
 
   // Entries waiting on AXI or the compaction writer need no clock until that neighbour's
-  // registered event arrives, and those events open the gate by themselves. Entries waiting
-  // for the S3 result of their own op likewise sleep until the result wake opens the gate.
+  // registered event arrives, and those events open the gate by themselves.
   always_comb begin
     for (int e = 0; e < MISS_ENTRIES; e++) begin
       entry_active[e] = live_q[e]
@@ -1296,10 +1295,7 @@ module te_walker
                         & (state_q[e] != StateSummaryWait)
                         & (state_q[e] != StateBlockWait)
                         & (state_q[e] != StateCopyWait)
-                        & (state_q[e] != StateWrite)
-                        & (state_q[e] != StateEvictWait)
-                        & (state_q[e] != StateFoldWait)
-                        & (state_q[e] != StateReplayWait);
+                        & (state_q[e] != StateWrite);
     end
   end
 
@@ -1337,7 +1333,7 @@ module te_walker
     end
   end
 
-  assign walker_wake = wake_q | result_wake | neighbour_events;
+  assign walker_wake = wake_q | lookup_wake | neighbour_events;
   assign walker_idle = local_idle_q & axi_idle & compaction_idle;
 
 endmodule
