@@ -339,6 +339,10 @@ block never crosses a 4 KB boundary, since it is 128 bytes and aligned.
   burst are never interleaved with another's.
 * R beats may interleave across IDs and arrive in any order across IDs, and B
   responses likewise. rready and bready may be held low while the manager has no room.
+* rready is high only while a read is outstanding, counted from the cycle in which its
+  ARVALID rises, or in the two cycles after the last beat of the last open read is taken.
+  bready follows the same rule for writes, from AWVALID to the B response. Both are
+  therefore 0 through a reset and the sweep that follows it.
 * A response of SLVERR or DECERR (bit 1 set) is an error. A read with an error on any
   beat counts as one error. EXOKAY is treated as OKAY, since the engine never makes an
   exclusive access.

@@ -1590,6 +1590,24 @@ module tag_engine_tb;
       wait_answered();
     end
 
+    // Sets to every granule of each bank row of one cached block, offered one per cycle, so that
+    // each set meets the row that the set just before it wrote. Even rows run upwards and odd
+    // rows downwards, and a check of every granule follows.
+    page = page_number(R_C, 'h20180);
+    poke_block(page, random_block());
+    check(page, 0);
+    wait_answered();
+    tags = model.peek_tags(page);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int j = 0; j < 64; j++) begin
+        granule = 64 * bank + ((bank % 2 == 0) ? j : 63 - j);
+        set(page, granule, other_tag(tags[4*granule +: 4]));
+      end
+    end
+    wait_answered();
+    check_page(page);
+    wait_answered();
+
     // two granules of one bank row, and two granules of one summary set, back to back
     for (int k = 0; k < 8; k++) begin
       page = page_number(R_C, 'h20100 + k);
@@ -2497,7 +2515,9 @@ module tag_engine_tb;
     bit [15:0] held_attributes;
     bit [33:0] expand_page;
     bit [3:0] expand_tag;
-    bit last_entry_failed [2];
+    bit entry_failed [2][BUILT_ENTRIES];
+    int failures_missing [2];
+    int busy;
     int write_kind;
     bit write_seen;
     bit [5:0] write_id;
@@ -2570,12 +2590,17 @@ module tag_engine_tb;
     stop_feeding();
     wait_quiet(64);
 
-    // An expand fails on its block or summary write while every other tracking entry holds a
-    // miss, so it runs on the one entry left free, whose number its write ID carries (40 + entry).
-    // Rounds go on until each kind of failing write has been seen on the last entry.
-    last_entry_failed = '{1'b0, 1'b0};
-    for (int round = 0; round < 8 && !(last_entry_failed[0] && last_entry_failed[1]); round++) begin
-      write_kind = last_entry_failed[0] ? 1 : 0;
+    // An expand fails on its block or summary write while other tracking entries hold misses, so
+    // it runs on an entry whose number its write ID carries (40 + entry). Each round holds a
+    // random count of entries busy, and rounds go on until each kind of failing write has been
+    // seen on every entry.
+    foreach (entry_failed[kind, entry])
+      entry_failed[kind][entry] = 1'b0;
+    foreach (failures_missing[kind])
+      failures_missing[kind] = BUILT_ENTRIES;
+    for (int round = 0; round < 160 && failures_missing[0] + failures_missing[1] > 0; round++) begin
+      busy = $urandom_range(0, BUILT_ENTRIES - 1);
+      write_kind = (failures_missing[round % 2] > 0) ? round % 2 : 1 - round % 2;
       expand_page = page_number(R_C, 'h12400 + round);
       expand_tag = 4'($urandom());
       poke_uniform(expand_page, expand_tag);
@@ -2586,29 +2611,31 @@ module tag_engine_tb;
         address = summary_address(expand_page);
         image.add_error(address, address + 1, 1'b0, 1'b1);
       end
-      occupy_entries(BUILT_ENTRIES - 1);
+      occupy_entries(busy);
       granule = $urandom_range(0, 255);
       set(expand_page, granule, other_tag(expand_tag));
       check(expand_page, (granule + 1) % 256);
       write_seen = 1'b0;
       waited = 0;
-      while (requests.size() > 0 || staged || req_valid || in_flight > BUILT_ENTRIES - 1) begin
+      while (requests.size() > 0 || staged || req_valid || in_flight > busy) begin
         @(posedge clk_mc);
         if (axi_awvalid && axi_awready && axi_awaddr[45:0] == (address & ~64'd31)) begin
           write_seen = 1'b1;
           write_id = axi_awid;
         end
         if (++waited > 6000)
-          fail($sformatf("the failing expand of page %h was not answered within 6000 cycles while the other entries were busy",
-                         expand_page));
+          fail($sformatf("the failing expand of page %h was not answered within 6000 cycles while %0d other entries were busy",
+                         expand_page, busy));
       end
       if (!write_seen)
         fail($sformatf("the expand of page %h was answered before its %s write was sent", expand_page,
                        choose(write_kind == 0, "block", "summary")));
-      say($sformatf("expand of page %h answered after its %s write failed, on entry %0d", expand_page,
-                    choose(write_kind == 0, "block", "summary"), write_id - 6'd40));
-      if (write_id == 6'(40 + BUILT_ENTRIES - 1))
-        last_entry_failed[write_kind] = 1'b1;
+      say($sformatf("expand of page %h answered after its %s write failed, on entry %0d with %0d others busy",
+                    expand_page, choose(write_kind == 0, "block", "summary"), write_id - 6'd40, busy));
+      if (write_id >= 6'd40 && write_id < 6'(40 + BUILT_ENTRIES) && !entry_failed[write_kind][write_id - 6'd40]) begin
+        entry_failed[write_kind][write_id - 6'd40] = 1'b1;
+        failures_missing[write_kind]--;
+      end
 
       // the failed entry retires before the held misses are let go
       cycles(40);
@@ -2616,9 +2643,9 @@ module tag_engine_tb;
       check(expand_page, granule);
       wait_answered();
     end
-    if (!(last_entry_failed[0] && last_entry_failed[1]))
-      fail($sformatf("in 8 rounds no failing %s write came from entry %0d",
-                     choose(last_entry_failed[0], "summary", "block"), BUILT_ENTRIES - 1));
+    foreach (entry_failed[kind, entry])
+      if (!entry_failed[kind][entry])
+        fail($sformatf("in 160 rounds no failing %s write came from entry %0d", choose(kind == 0, "block", "summary"), entry));
 
     // ERRORS counts the error responses
     waited = 0;

@@ -80,6 +80,10 @@ module te_axi_checker #(
   bit            w_waiting = 1'b0;
   int unsigned   reset_edges = 0;
   bit            tracking = 1'b0;
+  int unsigned   reads_outstanding = 0;
+  int unsigned   writes_outstanding = 0;
+  int unsigned   edges_without_read = 3;
+  int unsigned   edges_without_write = 3;
 
   int unsigned   reads_open [64];
   int unsigned   writes_open [64];
@@ -167,6 +171,10 @@ module te_axi_checker #(
       w_beat = 0;
       early_last.delete();
       early_strobe.delete();
+      reads_outstanding = 0;
+      writes_outstanding = 0;
+      edges_without_read = 3;
+      edges_without_write = 3;
       foreach (reads_open[i]) begin
         reads_open[i] = 0;
         writes_open[i] = 0;
@@ -185,6 +193,21 @@ module te_axi_checker #(
       if (w_waiting && (!wvalid || w_now != w_held))
         fail("W changed or dropped while waiting for ready");
 
+      // rready and bready only while a transaction of their kind is outstanding, from its
+      // address valid on, and for two cycles after the last one ends
+      if (arvalid || reads_outstanding != 0)
+        edges_without_read = 0;
+      else if (edges_without_read < 3)
+        edges_without_read++;
+      if (awvalid || wvalid || writes_outstanding != 0)
+        edges_without_write = 0;
+      else if (edges_without_write < 3)
+        edges_without_write++;
+      if (rready && edges_without_read > 2)
+        fail("rready high with no read outstanding");
+      if (bready && edges_without_write > 2)
+        fail("bready high with no write outstanding");
+
       // a new transaction: fields and attributes
       if (arvalid && !ar_waiting)
         check_start(ar_now, 1'b0);
@@ -196,6 +219,7 @@ module te_axi_checker #(
         if (reads_open[arid] != 0)
           fail($sformatf("AR ID %0d issued while its previous read is open", arid));
         reads_open[arid]++;
+        reads_outstanding++;
         read_length[arid] = arlen;
         read_beats[arid] = 0;
       end
@@ -205,6 +229,7 @@ module te_axi_checker #(
         if (writes_open[awid] != 0)
           fail($sformatf("AW ID %0d issued while its previous write is open", awid));
         writes_open[awid]++;
+        writes_outstanding++;
         aw_lengths.push_back(awlen);
         aw_ids.push_back(awid);
         aw_addresses.push_back(awaddr);
@@ -243,6 +268,7 @@ module te_axi_checker #(
       if (rvalid && rready && reads_open[rid] != 0) begin
         if (rlast) begin
           reads_open[rid]--;
+          reads_outstanding--;
           read_beats[rid] = 0;
         end else
           read_beats[rid]++;
@@ -252,6 +278,7 @@ module te_axi_checker #(
       if (bvalid && bready && responses_due[bid] != 0) begin
         responses_due[bid]--;
         writes_open[bid]--;
+        writes_outstanding--;
       end
 
       ar_waiting <= arvalid && !arready;
