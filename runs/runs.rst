@@ -197,6 +197,16 @@ ideal clocks before the tree. Area is standard-cell area by Liberty, without mac
      - signoff drc passed
      - 71,418 placed instances; 81,725 after global routing and final
      - 22,560 (56%) final
+   * - :doc:`quarter-load-sleep`
+     - a26d646 (taken back in 18b51a2)
+     - clock tree; development power runs on the clock-stage databases
+     - 0.0 after the clock stage's repair
+     - 0.0 after the clock stage's repair
+     - -64.5 ps at the clock stage's end (81 endpoints, AXI read data)
+     - none run
+     - none run
+     - not counted
+     - 18,670 synthesised
    * - :doc:`rtl-match`
      - 1434a6c
      - synthesis and floorplan, rtl check only
