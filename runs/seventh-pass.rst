@@ -163,3 +163,14 @@ Setup (-90.7 ps at SS on 227 endpoints), shift-mode and fast-corner hold, slew a
 port skew are what the ECO stage repairs on its own readings, which on this pass matched
 sign-off's to the picosecond before its edits. The stage's incremental global routing is the
 step that has to finish next.
+
+Hand-off views
+--------------
+
+``flow/handoff.tcl`` ran once for each corner (SS, TT, FF), each in a session of its own, on the
+final views from the routed database, with the recipe of ``make handoff`` run by hand so that
+the build's stamps were left alone. It wrote the LEF abstract and the three timing models, and
+the GDS, netlist, SPEF and both SDC files were copied beside them. The models take no input
+driver from the block's own constraints (commit 10210fc). Their delay from clk_mc to
+axi_araddr[0] at the smallest load is 1,040.3 ps at SS and 603.3 ps at FF, clock insertion
+included. The views come from a database that is not signed off.
