@@ -21,7 +21,7 @@ GLOBAL_ROUTE_INPUTS := $(BUILD)/cts.odb flow/global_route.tcl flow/slack.tcl flo
 	flow/settings/place.tcl constraints/func.sdc $(LIBRARIES)
 ROUTE_INPUTS := $(BUILD)/global_route.odb flow/detail_route.tcl flow/settings/route.tcl $(LIBRARIES)
 EXTRACT_INPUTS := $(BUILD)/routed.odb flow/extract.tcl $(LIBRARIES)
-ECO_INPUTS := $(BUILD)/routed.odb $(BUILD)/routed.spef flow/eco.tcl flow/clock_eco.tcl flow/slack.tcl flow/settings/route.tcl \
+ECO_INPUTS := $(BUILD)/routed.odb $(BUILD)/routed.spef flow/eco.tcl flow/eco_route.tcl flow/clock_eco.tcl flow/slack.tcl flow/settings/route.tcl \
 	flow/settings/place.tcl flow/settings/eco.tcl \
 	constraints/func.sdc constraints/shift.sdc $(LIBRARIES)
 # The final views come from the ECO's database; FINAL_SOURCE names another, such as the routed one
@@ -112,10 +112,20 @@ $(BUILD)/routed.spef: $(BUILD)/extract.inputs
 	BUILD_DIR=$(BUILD) SOURCE_DB=$(BUILD)/routed.odb SPEF_FILE=$@ timeout 1800 $(OPENROAD) flow/extract.tcl \
 		> $(BUILD)/extract_routed.log 2>&1 || { tail -30 $(BUILD)/extract_routed.log; exit 1; }
 
+# Detailed routing runs in sessions of its own. An attempt that stops with DRT-1231 exits with 3,
+# and the next starts afresh from the edited block with that pin's net freed.
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	BUILD_DIR=$(BUILD) timeout 7200 $(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 \
 		|| { tail -30 $(BUILD)/eco.log; exit 1; }
 	@grep -E "^Timing|^ECO" $(BUILD)/eco.log
+	@rm -f $(BUILD)/eco_route_freed.txt $(BUILD)/eco.odb
+	@for attempt in 1 2 3 4 5 6; do \
+		log=$(BUILD)/eco_route_$$attempt.log; \
+		BUILD_DIR=$(BUILD) ROUTE_LOG=$$log timeout 7200 $(OPENROAD) flow/eco_route.tcl > $$log 2>&1; status=$$?; \
+		grep -E "^ECO route|^Timing" $$log; \
+		test $$status -eq 3 || break; \
+	done; \
+	test $$status -eq 0 || { tail -30 $$log; exit 1; }
 
 # The macro-clock ECO on the routed database: a macro clock hung below a leaf gate moves to its root
 # gate's tree. The first full pass needed it; make final FINAL_SOURCE=$(BUILD)/eco_macro_clock.odb

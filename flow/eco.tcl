@@ -164,51 +164,6 @@ foreach net [$block getNets] {
 }
 puts "ECO: [expr {[dict size $after] - [dict size $before]}] instances added, [dict size $touched] nets freed, $unrouted nets to route"
 global_connect
-# The edited block before detailed routing, for a look at what the repair did
+
+# Detailed routing follows in sessions of its own (flow/eco_route.tcl)
 write_db $build/eco_placed.odb
-
-# The detailed router can stop with DRT-1231, a pin without an access point, on a net that the ECO
-# did not touch: on the third full pass u_lookup.g_bank_buffer[1].u_buffer.data_q[668]/D, ten
-# minutes in. The pin's net then loses its wires too, and the router runs again; the message names
-# the pin only in the log, which this stage writes to $build/eco.log.
-set route_rounds 0
-set freed_pins {}
-while {[catch {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $detail_route_iterations \
-                   -or_seed $router_seed -verbose 1} message]} {
-    incr route_rounds
-    set log [open $build/eco.log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-    close $log
-    if {$message ne "DRT-1231" || ![llength $pins] || $route_rounds > 5} {
-        error "ECO: detailed routing stopped: $message"
-    }
-    # The log gives the name as the database holds it, brackets escaped. A pin that stops the
-    # router again after its net was freed is beyond this remedy.
-    set pin [lindex $pins end]
-    if {$pin in $freed_pins} {
-        error "ECO: detailed routing stopped again at $pin after its net was freed"
-    }
-    lappend freed_pins $pin
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-        error "ECO: detailed routing stopped at $pin, an instance that the database does not hold"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    puts "ECO: $pin has no access point; the wires of [$net getName] go and routing starts again"
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-write_db $build/eco.odb
-
-# Parasitics after the ECO, extracted once the database is written
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_after.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/eco_after.spef
-}
-report_clock_slack eco_after
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end

@@ -197,6 +197,16 @@ ideal clocks before the tree. Area is standard-cell area by Liberty, without mac
      - signoff drc passed
      - 71,418 placed instances; 81,725 after global routing and final
      - 22,560 (56%) final
+   * - :doc:`seventh-pass-eco`
+     - 2f1bfbb
+     - ECO stage on the seventh pass's routed database, through detailed routing
+     - -136.7 after the ECO, on the flow's extraction of a layout with violations
+     - -2.56 after the ECO, same reading
+     - -2.8 ps at SS on 4 endpoints, same reading
+     - 0 in the incremental global route
+     - 7,935 router violations left after 64 iterations
+     - 392 instances added
+     - 22,603 (56.16%) final
    * - :doc:`quarter-load-sleep`
      - a26d646 (taken back in 18b51a2)
      - clock tree; development power runs on the clock-stage databases
