@@ -67,15 +67,18 @@ if {[lindex $counts end] != 0} {
 }
 write_db $build/eco.odb
 
-# Parasitics after the ECO, extracted once the database is written
-read_constraints constraints/func.sdc
-set_propagated_clock [all_clocks]
+# Parasitics after the ECO, extracted once the database is written. The constraints follow them,
+# since their port budgets count from the register nearest the mean clock arrival.
+set ::clock_tree_built 1
+source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_after.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/eco_after.spef
 }
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
 report_clock_slack eco_after
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

@@ -91,3 +91,42 @@ Detailed routing took 23 min 28 s (34 min with pin access), for 843,410 um of wi
 vias. The stage now routes in sessions of its own (``flow/eco_route.tcl``): an attempt that
 stops with DRT-1231 records the pin and exits, and the next starts afresh from the edited block
 with the nets of every recorded pin freed.
+
+``runs/layout_seventh_pass_eco.png`` is drawn by ``scripts/layout_picture.py`` from the final DEF
+of the routed ECO database.
+
+Sign-off on the ECO views
+-------------------------
+
+The final views were made from the clean ECO database (``flow/finish.tcl`` and
+``flow/gds.sh``, run by hand on the recipe of ``make gds`` so that the build's stamps were left
+alone), and ``signoff run signoff/tag_engine.toml -D build=... -j 8 --record`` ran on them from a
+worktree of commit 6c1ae48 beside the locked limits (figures in ``runs/signoff.csv``). It ended
+**SIGNOFF OPEN** with 25 checks passed and slack, clocks and electrical open, as before the ECO.
+
+==============================  ===============================  ===============================
+Figure                          Routed database, no ECO          After the ECO
+==============================  ===============================  ===============================
+Setup at SS                     -90.7 ps, 227 endpoints,         -148.2 ps, 127 endpoints,
+                                TNS -4.89 ns                     TNS -2.63 ns
+Hold at FF (func and shift)     -8.1 ps, 34 endpoints            -2.7 ps, 4 endpoints
+Shift-mode hold at SS           -57.8 ps, 5 endpoints            met
+clk_mc port skew SS/TT/FF       116.0 / 89.9 / 75.6 ps           88.7 / 68.2 / 57.9 ps
+Clock slew at TT                79.9 ps on 20 pins               passes
+Pins over the slew limit, SS    826                              57
+Routing, DRC, LVS, IR           pass                             pass (IR VDD 1.27%, VSS 2.00%)
+rtl, equiv, gatesim, mutants    pass                             pass (mutants 96.7% and 90%)
+Wire length, vias               842,074 um, 970,703              843,410 um, 977,251
+==============================  ===============================  ===============================
+
+The ECO met what it aimed at except setup, where its routing lengthened one input net and a few
+bank-buffer paths, and the port skew, which the clock ECO narrowed but which needs the tree
+itself. The next round starts from these views: its repairs read the new parasitics, and the
+axi_rdata[194] net needs a stronger input buffer or a shorter route.
+
+``flow/eco_route.tcl`` itself then ran once by hand on the same edited block, with the two pins
+recorded as a third attempt would have them. It routed through the same violation counts to 0
+(exit 0). Its closing report had read the constraints ahead of the parasitics and gave setup
+-657.5 ps, so the constraints now follow the extraction. Run again alone on the routed result,
+that part reads setup -148.5 ps on 127 endpoints and hold -2.7 ps on 4, against sign-off's
+-148.2 ps and -2.7 ps.
