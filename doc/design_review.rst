@@ -483,14 +483,18 @@ The first runs past placement found these in the flow and the floorplan.
        clocked 95 ps after the reference register, and 75 ps of extra hold asked at global
        routing was not enough (sign-off: -57.8 ps on 5 scan inputs at SS).
      - The ECO stage's shift round, on the extracted parasitics, reads sign-off's figure and
-       repairs it (+10.1 ps on its own reading); open until the ECO stage routes.
-     - seventh full pass, routed views and the ECO stage's log
+       repairs it (+10.1 ps on its own reading).
+     - seventh pass's ECO views: shift-mode hold met at SS in the whole sign-off run; closed
    * - P16
      - high
      - The ECO stage's detailed routing stopped with DRT-1231 after a whole-block global
        route; with incremental global routing from the routed block's guides, the global
        routing of the changed nets ran 43 minutes on the seventh pass's routed database
        without finishing.
-     - None yet: a 20-buffer test on the same database rerouted in under a second, so the
-       cause lies in the ECO's edits and was not found.
-     - seventh full pass, ECO stage (stopped), open
+     - Unchanged cells are locked in the ECO's legalisation, so only new and resized cells
+       move and 683 nets are routed again in 3 s. Detailed routing runs in sessions of its
+       own, since retries after DRT-1231 in one session left 7,935 violations that a new
+       session cleared.
+     - seventh pass's ECO stage (``runs/seventh-pass-eco.rst``): 0 router violations, whole
+       sign-off run with routing, DRC and LVS passed; closed for the routing, while the stage's
+       setup (-148.2 ps) stays open under slack
