@@ -24,12 +24,15 @@ EXTRACT_INPUTS := $(BUILD)/routed.odb flow/extract.tcl $(LIBRARIES)
 ECO_INPUTS := $(BUILD)/routed.odb $(BUILD)/routed.spef flow/eco.tcl flow/eco_route.tcl flow/clock_eco.tcl flow/slack.tcl flow/settings/route.tcl \
 	flow/settings/place.tcl flow/settings/eco.tcl \
 	constraints/func.sdc constraints/shift.sdc $(LIBRARIES)
-# The final views come from the ECO's database; FINAL_SOURCE names another, such as the routed one
-FINAL_SOURCE ?= $(BUILD)/eco.odb
+ECO2_INPUTS := $(BUILD)/eco.odb $(BUILD)/eco_after.spef flow/eco.tcl flow/eco_route.tcl flow/clock_eco.tcl flow/slack.tcl \
+	flow/settings/route.tcl flow/settings/place.tcl flow/settings/eco.tcl constraints/func.sdc constraints/shift.sdc $(LIBRARIES)
+# The final views come from the second ECO round's database; FINAL_SOURCE names another, such as
+# the first round's or the routed one
+FINAL_SOURCE ?= $(BUILD)/eco2.odb
 FINAL_INPUTS := $(FINAL_SOURCE) flow/finish.tcl flow/settings/route.tcl flow/settings/finish.tcl $(LIBRARIES)
 GDS_INPUTS := $(BUILD)/final.def flow/gds.sh flow/settings/common.tcl
 
-.PHONY: synth floorplan pdn place ir cts global_route route eco eco-macro-clock final gds check-floorplan check-floorplan-fails check-power-sources-fails FORCE
+.PHONY: synth floorplan pdn place ir cts global_route route eco eco2 eco-macro-clock final gds check-floorplan check-floorplan-fails check-power-sources-fails FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -40,6 +43,7 @@ cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
+eco2: $(BUILD)/eco2.odb
 eco-macro-clock: $(BUILD)/eco_macro_clock.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
@@ -61,6 +65,7 @@ $(BUILD)/global_route.inputs: $(GLOBAL_ROUTE_INPUTS)
 $(BUILD)/route.inputs: $(ROUTE_INPUTS)
 $(BUILD)/extract.inputs: $(EXTRACT_INPUTS)
 $(BUILD)/eco.inputs: $(ECO_INPUTS)
+$(BUILD)/eco2.inputs: $(ECO2_INPUTS)
 $(BUILD)/final.inputs: $(FINAL_INPUTS)
 $(BUILD)/gds.inputs: $(GDS_INPUTS)
 
@@ -112,20 +117,31 @@ $(BUILD)/routed.spef: $(BUILD)/extract.inputs
 	BUILD_DIR=$(BUILD) SOURCE_DB=$(BUILD)/routed.odb SPEF_FILE=$@ timeout 1800 $(OPENROAD) flow/extract.tcl \
 		> $(BUILD)/extract_routed.log 2>&1 || { tail -30 $(BUILD)/extract_routed.log; exit 1; }
 
-# Detailed routing runs in sessions of its own. An attempt that stops with DRT-1231 exits with 3,
-# and the next starts afresh from the edited block with that pin's net freed.
-$(BUILD)/eco.odb: $(BUILD)/eco.inputs
-	BUILD_DIR=$(BUILD) timeout 7200 $(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 \
-		|| { tail -30 $(BUILD)/eco.log; exit 1; }
-	@grep -E "^Timing|^ECO" $(BUILD)/eco.log
-	@rm -f $(BUILD)/eco_route_freed.txt $(BUILD)/eco.odb
+# An ECO round: flow/eco.tcl edits and places, and detailed routing runs in sessions of its own. An
+# attempt that stops with DRT-1231 exits with 3, and the next starts afresh from the edited block
+# with that pin's net freed. The last session extracts the round's parasitics.
+# $(1): round, $(2): source database, $(3): its extracted parasitics
+define eco_round
+	BUILD_DIR=$(BUILD) ECO_ROUND=$(1) SOURCE_DB=$(2) SOURCE_SPEF=$(3) timeout 7200 $(OPENROAD) flow/eco.tcl \
+		> $(BUILD)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }
+	@grep -E "^Timing|^ECO|^Clock ECO.*(before|after|taken out above|left over)" $(BUILD)/$(1).log
+	@rm -f $(BUILD)/$(1)_route_freed.txt $(BUILD)/$(1).odb $(BUILD)/$(1)_after.spef
 	@for attempt in 1 2 3 4 5 6; do \
-		log=$(BUILD)/eco_route_$$attempt.log; \
-		BUILD_DIR=$(BUILD) ROUTE_LOG=$$log timeout 7200 $(OPENROAD) flow/eco_route.tcl > $$log 2>&1; status=$$?; \
+		log=$(BUILD)/$(1)_route_$$attempt.log; \
+		BUILD_DIR=$(BUILD) ECO_ROUND=$(1) ROUTE_LOG=$$log timeout 7200 $(OPENROAD) flow/eco_route.tcl > $$log 2>&1; status=$$?; \
 		grep -E "^ECO route|^Timing" $$log; \
 		test $$status -eq 3 || break; \
 	done; \
 	test $$status -eq 0 || { tail -30 $$log; exit 1; }
+endef
+
+# The first round works on the routed block
+$(BUILD)/eco.odb $(BUILD)/eco_after.spef &: $(BUILD)/eco.inputs
+	$(call eco_round,eco,$(BUILD)/routed.odb,$(BUILD)/routed.spef)
+
+# The second round works on the first round's result, for what its routing changed
+$(BUILD)/eco2.odb $(BUILD)/eco2_after.spef &: $(BUILD)/eco2.inputs
+	$(call eco_round,eco2,$(BUILD)/eco.odb,$(BUILD)/eco_after.spef)
 
 # The macro-clock ECO on the routed database: a macro clock hung below a leaf gate moves to its root
 # gate's tree. The first full pass needed it; make final FINAL_SOURCE=$(BUILD)/eco_macro_clock.odb

@@ -147,6 +147,41 @@ proc eco_clock_pins_below {inst} {
     return $pins
 }
 
+# A net that took a removed buffer's loads loses its wires and takes a new name, so that the
+# parasitics read next give it its placement estimate (eco_read_parasitics). Under its old name it
+# would get its old extracted network, in which the moved loads have no node and so no wire delay:
+# on the seventh pass's ECO views a dry run of the leaf ECO read port registers 56 ps early that
+# way, behind a net of 300 um whose extracted wire then held 5 fF. Returns the new name.
+proc eco_renew_net {net} {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set block [ord::get_db_block]
+    set base "[$net getName]_eco"
+    set name $base
+    set index 1
+    while {[$block findNet $name] ne "NULL"} {
+        set name "${base}$index"
+        incr index
+    }
+    if {![$net rename $name]} {
+        error "clock ECO: net [$net getName] could not be renamed $name"
+    }
+    return $name
+}
+
+# Parasitics on an edited routed block: the extraction for every net it names, and the placement
+# estimate for the rest (flow/spef_merge.py), one file a corner
+proc eco_read_parasitics {spef} {
+    set work "[file rootname $spef]_with_estimates"
+    estimate_parasitics -placement -spef_file $work.spef
+    foreach corner {slow fast} {
+        puts [exec python3 flow/spef_merge.py $spef ${work}_$corner.spef ${work}_merged_$corner.spef]
+        read_spef -corner $corner ${work}_merged_$corner.spef
+        file delete ${work}_$corner.spef ${work}_merged_$corner.spef
+    }
+}
+
 proc eco_mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -183,7 +218,10 @@ proc eco_report_ports {stage ports mean_slow mean_fast} {
 }
 
 # spef names the extracted parasitics to read after the edit, or is empty where estimates serve
-proc clock_eco {{spef {}}} {
+proc clock_eco {{spef {}} {early_limit {}}} {
+    if {$early_limit eq ""} {
+        set early_limit $::clock_eco_tolerance
+    }
     set block [ord::get_db_block]
     sta::worst_slack_cmd max
     # Pins by their database names, which carry no escapes
@@ -259,8 +297,8 @@ proc clock_eco {{spef {}}} {
         lassign [eco_offsets $port_pins $mean_slow $mean_fast 100000] port_slow port_fast
         set early_slow [expr {[tcl::mathfunc::min {*}$port_slow] - $moved_slow - $delay_slow}]
         set early_fast [expr {[tcl::mathfunc::min {*}$port_fast] - $moved_fast - $delay_fast}]
-        set keep [expr {$after_slow < 0 || $after_fast < 0 || $early_slow < -$::clock_eco_tolerance \
-                            || $early_fast < -$::clock_eco_tolerance}]
+        set keep [expr {$after_slow < 0 || $after_fast < 0 || $early_slow < -$early_limit \
+                            || $early_fast < -$early_limit}]
         puts [format "Clock ECO: %s (%.1f ps at SS, %.1f at FF) above %d clock pins, %d of them port registers: they would average %+.1f ps at SS and %+.1f at FF, earliest port %+.1f and %+.1f; %s" \
             $name $delay_slow $delay_fast [llength $pins] [llength $port_pins] $after_slow $after_fast $early_slow $early_fast \
             [expr {$keep ? "kept" : "taken out"}]]
@@ -284,22 +322,28 @@ proc clock_eco {{spef {}}} {
         odb::dbNet_destroy $output
         dict set nets [$input getName] $input
     }
-    foreach net [dict values $nets] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    # On the routed block the nets take new names (eco_renew_net); at the clock stage every net is
+    # estimated anyway
+    if {$spef ne ""} {
+        set renamed [lmap net [dict values $nets] {eco_renew_net $net}]
+    } else {
+        set renamed [dict keys $nets]
+        foreach net [dict values $nets] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
         }
     }
     puts "Clock ECO: [dict size $removed] delay buffers taken out"
-    # The nets that lost a buffer keep their extracted values until they are routed again, so the
-    # figures after are estimates
-    estimate_parasitics -placement
+    # The nets that took a buffer's loads are estimated from the placement, the rest keep their
+    # extracted values, so the figures after are partly estimates
     if {$spef ne ""} {
-        foreach corner {slow fast} {
-            read_spef -corner $corner $spef
-        }
+        eco_read_parasitics $spef
+    } else {
+        estimate_parasitics -placement
     }
     eco_report_ports after $ports $mean_slow $mean_fast
-    return [dict keys $nets]
+    return $renamed
 }
 
 # Clock pins whose slew on the extracted layout is over the limit get a buffer of their own beside
@@ -328,6 +372,7 @@ proc clock_slew_eco {} {
     puts "Clock ECO: $count clock pins over $::clock_slew_eco_limit ps of slew at SS, behind [dict size $by_driver] drivers"
     set master [$db findMaster $::clock_slew_eco_buffer]
     set nets {}
+    set drivers {}
     set index 0
     dict for {name iterms} $by_driver {
         set driver_net [[lindex $iterms 0] getNet]
@@ -353,9 +398,193 @@ proc clock_slew_eco {} {
             $iterm connect $net
         }
         puts "Clock ECO: [llength $iterms] clock pins of $name moved to clock_split_$index"
-        dict set nets [$driver_net getName] 1
+        dict set drivers [$driver_net getName] 1
         dict set nets [$net getName] 1
+    }
+    # The drivers' nets lost loads and took a buffer, so they are estimated again under new names
+    foreach name [dict keys $drivers] {
+        dict set nets [eco_renew_net [$block findNet $name]] 1
     }
     global_connect
     return [dict keys $nets]
+}
+
+# Late port registers below their leaf gates: a tree buffer between a gate and the port registers'
+# leaf buffers is taken out, and its loads hang on its input net. Sourced by flow/eco.tcl, after
+# clock_eco. On the seventh pass's ECO views the clk_mc port registers lay from -24.4 to +88.8 ps
+# about the mean at SS (sign-off allows 50), and every one over +40 sat below its leaf gate behind
+# the clock stage's port-leaf repeaters (port_clock_N_tap, one per 40 um of feed, about 32 ps each
+# at SS) or behind the tree builder's and the slew repair's buffers, below the gate's own tree.
+#
+# The latest port register first: of the buffers on its clock path below its gate, nearest the
+# register first, the first that drives one tree buffer alone, whose driver is a buffer too (a gate
+# drives a long wire poorly), and whose removal leaves no port register below it earlier than the
+# tolerance at either corner, goes. Its delay is measured on the extracted layout before any edit;
+# its driver then sees the removed buffer's output wire, which is counted as a fixed penalty. A
+# buffer with several loads stays: in a dry run on the seventh pass's ECO views, taking out the
+# BUFx16f above 15 port leaves of one AXI gate left its driver with the whole net, and those
+# registers, estimated, went from +55 to +100 ps. The path's own load below such a buffer moves
+# up to the buffer's input net instead, where that net's driver stands within a short reach of it,
+# so that the driver takes on little wire: on those views the slew repair's buffer above the latest
+# AXI write-data leaf (+88 ps) stood 6 um from its own driver. A dry run there with a reach of
+# 15 um left one AXI leaf at +66 ps, estimated.
+proc clock_leaf_eco {spef} {
+    set block [ord::get_db_block]
+    sta::worst_slack_cmd max
+    set all_pins [lmap pin [all_registers -clock clk_mc -edge_triggered -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    set all_pins [concat {*}$all_pins]
+    set slow {}
+    set fast {}
+    foreach pin $all_pins {
+        lassign [eco_corner_arrivals $pin] s f
+        lappend slow $s
+        lappend fast $f
+    }
+    set mean_slow [eco_mean $slow]
+    set mean_fast [eco_mean $fast]
+    set clk_mc_registers {}
+    foreach pin $all_pins {
+        dict set clk_mc_registers [string range $pin 0 end-4] 1
+    }
+    set ports [lmap name [eco_port_registers] {expr {[dict exists $clk_mc_registers $name] ? $name : [continue]}}]
+    set offset {}
+    foreach name $ports {
+        lassign [eco_corner_arrivals "$name/CLK"] s f
+        dict set offset $name [list [expr {$s - $mean_slow}] [expr {$f - $mean_fast}]]
+    }
+    eco_report_ports "leaf before" $ports $mean_slow $mean_fast
+
+    # Buffers on the clock path of a register below its gate, nearest the register first
+    proc leaf_path {inst} {
+        set path {}
+        set net [[$inst findITerm CLK] getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set above [$driver getInst]
+            if {![string match BUF* [[$above getMaster] getName]]} break
+            lappend path $above
+            set net [[$above findITerm A] getNet]
+        }
+        return $path
+    }
+    # A buffer with one load, itself a buffer, driven by a buffer
+    proc inner_buffer {inst} {
+        set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}
+        }]
+        if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            return 0
+        }
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        return [expr {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]}]
+    }
+
+    # The driver of a buffer's input net stands within reach of a load of that buffer
+    proc feed_near {buffer load} {
+        set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        lassign [[$driver getInst] getLocation] dx dy
+        lassign [$load getLocation] lx ly
+        set reach [expr {$::clock_leaf_eco_reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
+        return [expr {abs($dx - $lx) + abs($dy - $ly) <= $reach}]
+    }
+
+    set delays {}
+    set stuck {}
+    set removed {}
+    set nets {}
+    while {1} {
+        # The latest port register not yet given up on
+        set worst ""
+        set worst_offset $::clock_leaf_eco_target
+        dict for {name pair} $offset {
+            if {[dict exists $stuck $name]} continue
+            set late [tcl::mathfunc::max {*}$pair]
+            if {$late > $worst_offset} {
+                set worst $name
+                set worst_offset $late
+            }
+        }
+        if {$worst eq ""} break
+        set done 0
+        set path [leaf_path [$block findInst $worst]]
+        for {set step 0} {$step < [llength $path]} {incr step} {
+            set buffer [lindex $path $step]
+            set name [$buffer getName]
+            # A buffer with several loads stays, but the path's own load below it may move up to its
+            # input net where that net's driver stands near
+            set moved ""
+            if {![inner_buffer $buffer]} {
+                if {$step == 0 || ![feed_near $buffer [lindex $path [expr {$step - 1}]]]} continue
+                set moved [lindex $path [expr {$step - 1}]]
+            }
+            if {![dict exists $delays $name]} {
+                lassign [eco_corner_arrivals "$name/A"] in_slow in_fast
+                lassign [eco_corner_arrivals "$name/Y"] out_slow out_fast
+                dict set delays $name [list [expr {$out_slow - $in_slow - $::clock_leaf_eco_penalty_slow}] \
+                                          [expr {$out_fast - $in_fast - $::clock_leaf_eco_penalty_fast}]]
+            }
+            lassign [dict get $delays $name] gain_slow gain_fast
+            if {$gain_slow <= 0 || $gain_fast <= 0} continue
+            set below [lmap pin [eco_clock_pins_below [expr {$moved eq "" ? $buffer : $moved}]] {
+                set reg [string range $pin 0 end-4]
+                expr {[dict exists $offset $reg] ? $reg : [continue]}
+            }]
+            set early 0
+            foreach reg $below {
+                lassign [dict get $offset $reg] s f
+                if {$s - $gain_slow < -$::clock_eco_tolerance || $f - $gain_fast < -$::clock_eco_tolerance} {
+                    set early 1
+                    break
+                }
+            }
+            if {$early} continue
+            set input [[$buffer findITerm A] getNet]
+            set output [[$buffer findITerm Y] getNet]
+            if {$moved ne ""} {
+                # The load below moves up to the buffer's input net
+                set iterm [$moved findITerm A]
+                $iterm disconnect
+                $iterm connect $input
+                dict set nets [$output getName] 1
+                dict set nets [$input getName] 1
+                set action "passed by [$moved getName]"
+            } else {
+                # Out goes the buffer: its loads move to its input net
+                foreach iterm [$output getITerms] {
+                    if {[$iterm getInst] eq $buffer} continue
+                    $iterm disconnect
+                    $iterm connect $input
+                }
+                odb::dbInst_destroy $buffer
+                dict unset nets [$output getName]
+                odb::dbNet_destroy $output
+                dict set nets [$input getName] 1
+                set action "taken out"
+            }
+            foreach reg $below {
+                lassign [dict get $offset $reg] s f
+                dict set offset $reg [list [expr {$s - $gain_slow}] [expr {$f - $gain_fast}]]
+            }
+            puts [format "Clock ECO: %s (%.1f ps at SS, %.1f at FF with the penalty) %s above %d port registers, for %s at %+.1f ps" \
+                $name $gain_slow $gain_fast $action [llength $below] $worst $worst_offset]
+            dict set removed $name 1
+            set done 1
+            break
+        }
+        if {!$done} {
+            dict set stuck $worst 1
+        }
+    }
+    puts "Clock ECO: [dict size $removed] buffers below leaf gates taken out, [dict size $stuck] port registers left over [format %.0f $::clock_leaf_eco_target] ps"
+    set renamed [lmap name [dict keys $nets] {eco_renew_net [$block findNet $name]}]
+    eco_read_parasitics $spef
+    eco_report_ports "leaf after" $ports $mean_slow $mean_fast
+    return $renamed
 }

@@ -8,8 +8,13 @@ source flow/settings/eco.tcl
 source flow/slack.tcl
 source flow/clock_eco.tcl
 set build $::env(BUILD_DIR)
+# A round reads a routed database and its extracted parasitics and writes ROUND_placed.odb: the
+# first round the routed block's, the second the first round's result (see the Makefile)
+set source_db $::env(SOURCE_DB)
+set source_spef $::env(SOURCE_SPEF)
+set round $::env(ECO_ROUND)
 
-read_db $build/routed.odb
+read_db $source_db
 set ::clock_tree_built 1
 source $platform/setRC.tcl
 set_dont_use [concat $dont_use $place_dont_use]
@@ -27,17 +32,38 @@ set block [ord::get_db_block]
 # block globally again; on the fifth pass's routed block its detailed routing then stopped three
 # times with DRT-1231 on pins of nets it had not touched, with more violations at each start.
 if {![grt::have_routes]} {
-    error "routed.odb holds no global routes"
+    error "$source_db holds no global routes"
 }
 dict for {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-proc renew_parasitics {} {
-    estimate_parasitics -placement
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::build/routed.spef
+# Each net's pins as extracted. A net whose pins have changed since takes a new name before the
+# extraction is read again, so that it keeps its placement estimate: under its old name it would get
+# its old network, in which its new pins have no node and no wire delay (flow/clock_eco.tcl).
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {
+        list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]]
+}
+set extracted_pins {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set extracted_pins [$net getName] [net_pins $net]
     }
+}
+proc renew_parasitics {} {
+    set renamed 0
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {![dict exists $::extracted_pins $name] || [$net isSpecial]} continue
+        if {[dict get $::extracted_pins $name] ne [net_pins $net]} {
+            eco_renew_net $net
+            incr renamed
+        }
+    }
+    puts "ECO: $renamed nets with changed pins renamed"
+    eco_read_parasitics $::source_spef
 }
 
 # A repair step that stops with an error leaves what it changed, and the next step goes on
@@ -98,11 +124,14 @@ report_clock_slack eco_before
 
 # Late port registers and clock pins with too much slew first (flow/clock_eco.tcl), since timing
 # repair works on the clock it finds
-set clock_eco_nets [clock_eco $build/routed.spef]
+set clock_eco_nets [clock_leaf_eco $source_spef]
+lappend clock_eco_nets {*}[clock_eco $source_spef $clock_eco_early_routed]
 lappend clock_eco_nets {*}[clock_slew_eco]
 report_clock_slack eco_clock
 repair_step repair_design_with_scan_enable
-repair_step repair_timing -setup -setup_margin $setup_margin
+# Without buffer removal: in the second round on the seventh pass, repair_timing crashed (signal 11)
+# in its first pass as it removed a buffer, inside the incremental global router's removeNet
+repair_step repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_step repair_timing -hold -hold_margin $hold_margin
 
 # The clones and buffers of timing repair can break the slew limit at their inputs
@@ -152,7 +181,7 @@ foreach net [dict values $touched] {
 # The changed nets are routed globally again; the detailed router keeps every wire it finds and
 # routes the rest. The overflow rounds are bounded, so that nets that find no room stop the stage
 # with an overflow error in place of a long maze search.
-global_route -end_incremental -congestion_iterations 10 -congestion_report_file $build/congestion_eco.rpt
+global_route -end_incremental -congestion_iterations 10 -congestion_report_file $build/congestion_$round.rpt
 
 # Repair can also drop the wires of nets that it tried and left unchanged, so more nets can be
 # routed than were freed above
@@ -166,4 +195,4 @@ puts "ECO: [expr {[dict size $after] - [dict size $before]}] instances added, [d
 global_connect
 
 # Detailed routing follows in sessions of its own (flow/eco_route.tcl)
-write_db $build/eco_placed.odb
+write_db $build/${round}_placed.odb

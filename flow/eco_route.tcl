@@ -5,9 +5,10 @@ source flow/libraries.tcl
 source flow/settings/route.tcl
 source flow/slack.tcl
 set build $::env(BUILD_DIR)
-set freed_file $build/eco_route_freed.txt
+set round $::env(ECO_ROUND)
+set freed_file $build/${round}_route_freed.txt
 
-read_db $build/eco_placed.odb
+read_db $build/${round}_placed.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
@@ -35,7 +36,7 @@ foreach pin $freed_pins {
     }
 }
 
-if {[catch {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $detail_route_iterations \
+if {[catch {detailed_route -output_drc $build/${round}_drc.rpt -droute_end_iter $detail_route_iterations \
                 -or_seed $router_seed -verbose 1} message]} {
     # The message names the pin only in the log. Its name is as the database holds it, brackets
     # escaped. A pin that stops the router again after its net was freed is beyond this remedy.
@@ -65,7 +66,7 @@ if {![llength $counts]} {
 if {[lindex $counts end] != 0} {
     error "ECO route: [lindex $counts end] violations are left after detailed routing"
 }
-write_db $build/eco.odb
+write_db $build/$round.odb
 
 # Parasitics after the ECO, extracted once the database is written. The constraints follow them,
 # since their port budgets count from the register nearest the mean clock arrival.
@@ -73,12 +74,12 @@ set ::clock_tree_built 1
 source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_after.spef
+write_spef $build/${round}_after.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/eco_after.spef
+    read_spef -corner $corner $build/${round}_after.spef
 }
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
-report_clock_slack eco_after
+report_clock_slack ${round}_after
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
