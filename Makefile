@@ -124,7 +124,7 @@ $(BUILD)/routed.spef: $(BUILD)/extract.inputs
 define eco_round
 	BUILD_DIR=$(BUILD) ECO_ROUND=$(1) SOURCE_DB=$(2) SOURCE_SPEF=$(3) timeout 7200 $(OPENROAD) flow/eco.tcl \
 		> $(BUILD)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }
-	@grep -E "^Timing|^ECO|^Clock ECO.*(before|after|taken out above|left over)" $(BUILD)/$(1).log
+	@grep -E "^Timing|^ECO|^Clock ECO.*(before|after| above |left over)" $(BUILD)/$(1).log
 	@rm -f $(BUILD)/$(1)_route_freed.txt $(BUILD)/$(1).odb $(BUILD)/$(1)_after.spef
 	@for attempt in 1 2 3 4 5 6; do \
 		log=$(BUILD)/$(1)_route_$$attempt.log; \

@@ -753,14 +753,27 @@ The estimate can miss what routing does to a long branch: on the fifth full pass
 port registers came out +175 ps from clk_mc's mean arrival at SS on the extracted layout,
 against +88 ps on the clock stage's estimate, behind seven of the tree builder's delay
 buffers that no balancing step had taken as the AXI branch's own. The ECO stage therefore
-starts with a clock ECO on the extracted parasitics (``flow/clock_eco.tcl``): root first,
-it takes out each delay buffer above port registers more than 25 ps late where the
-registers below would on average still arrive no earlier than the mean at SS and FF, and
-no port register below would be more than 25 ps early. The clock stage runs the same rule
-on its placement estimates, after the branch balancing and before the port registers are
-hung on leaves of their own, so that the hanging starts from fewer late feeds. The ECO
-stage then routes globally from the routed block's own guides, incrementally, so that only
-the nets it changed get new guides and lose their wires.
+starts with a clock ECO on the extracted parasitics (``flow/clock_eco.tcl``) in two parts.
+The leaf part works below the leaf gates, latest port register first: it takes out a
+buffer on that register's clock path that drives one tree buffer alone (the port leaves'
+repeaters and delay chains), or moves the path's leaf up past a shared buffer whose own
+driver stands within 25 um, until no clk_mc port register is estimated more than 25 ps
+late or no such move is left that keeps every port register below it within 25 ps early.
+The delay-buffer part then goes root first: it takes out each delay buffer above port
+registers more than 25 ps late where the registers below would on average still arrive no
+earlier than the mean at SS and FF, and no port register below would be more than 35 ps
+early (25 ps at the clock stage). The clock stage runs the delay-buffer rule on its
+placement estimates, after the branch balancing and before the port registers are hung on
+leaves of their own, so that the hanging starts from fewer late feeds. The ECO stage then
+routes globally from the routed block's own guides, incrementally, so that only the nets
+it changed get new guides and lose their wires.
+
+The ECO stage runs in two rounds (``make eco eco2``): the first on the routed block, the
+second on the first round's routed and extracted result, since the first round's own
+routing moves timing (on the seventh pass it took one AXI read-data input net from 19.2 to
+47.1 fF). Between its repair steps a round reads the extracted parasitics for every net
+whose pins are as extracted and the placement estimate for every other net, which takes a
+new name for the purpose (``flow/spef_merge.py``).
 
 Interfaces
 ----------
