@@ -21,18 +21,18 @@ GLOBAL_ROUTE_INPUTS := $(BUILD)/cts.odb flow/global_route.tcl flow/slack.tcl flo
 	flow/settings/place.tcl constraints/func.sdc $(LIBRARIES)
 ROUTE_INPUTS := $(BUILD)/global_route.odb flow/detail_route.tcl flow/settings/route.tcl $(LIBRARIES)
 EXTRACT_INPUTS := $(BUILD)/routed.odb flow/extract.tcl $(LIBRARIES)
-ECO_INPUTS := $(BUILD)/routed.odb $(BUILD)/routed.spef flow/eco.tcl flow/eco_route.tcl flow/clock_eco.tcl flow/slack.tcl flow/settings/route.tcl \
-	flow/settings/place.tcl flow/settings/eco.tcl \
-	constraints/func.sdc constraints/shift.sdc $(LIBRARIES)
-ECO2_INPUTS := $(BUILD)/eco.odb $(BUILD)/eco_after.spef flow/eco.tcl flow/eco_route.tcl flow/clock_eco.tcl flow/slack.tcl \
-	flow/settings/route.tcl flow/settings/place.tcl flow/settings/eco.tcl constraints/func.sdc constraints/shift.sdc $(LIBRARIES)
-# The final views come from the second ECO round's database; FINAL_SOURCE names another, such as
-# the first round's or the routed one
-FINAL_SOURCE ?= $(BUILD)/eco2.odb
+ECO_INPUTS = $(BUILD)/routed.odb $(BUILD)/routed.spef $(ECO_SCRIPTS)
+ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/clock_eco.tcl flow/spef_merge.py flow/slack.tcl flow/settings/route.tcl \
+	flow/settings/place.tcl flow/settings/eco.tcl constraints/func.sdc constraints/shift.sdc $(LIBRARIES)
+ECO2_INPUTS := $(BUILD)/eco.odb $(BUILD)/eco_after.spef $(ECO_SCRIPTS)
+ECO3_INPUTS := $(BUILD)/eco2.odb $(BUILD)/eco2_after.spef $(ECO_SCRIPTS)
+# The final views come from the third ECO round's database; FINAL_SOURCE names another, such as
+# an earlier round's or the routed one
+FINAL_SOURCE ?= $(BUILD)/eco3.odb
 FINAL_INPUTS := $(FINAL_SOURCE) flow/finish.tcl flow/settings/route.tcl flow/settings/finish.tcl $(LIBRARIES)
 GDS_INPUTS := $(BUILD)/final.def flow/gds.sh flow/settings/common.tcl
 
-.PHONY: synth floorplan pdn place ir cts global_route route eco eco2 eco-macro-clock final gds check-floorplan check-floorplan-fails check-power-sources-fails FORCE
+.PHONY: synth floorplan pdn place ir cts global_route route eco eco2 eco3 eco-macro-clock final gds check-floorplan check-floorplan-fails check-power-sources-fails FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -44,6 +44,7 @@ global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
 eco2: $(BUILD)/eco2.odb
+eco3: $(BUILD)/eco3.odb
 eco-macro-clock: $(BUILD)/eco_macro_clock.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
@@ -66,6 +67,7 @@ $(BUILD)/route.inputs: $(ROUTE_INPUTS)
 $(BUILD)/extract.inputs: $(EXTRACT_INPUTS)
 $(BUILD)/eco.inputs: $(ECO_INPUTS)
 $(BUILD)/eco2.inputs: $(ECO2_INPUTS)
+$(BUILD)/eco3.inputs: $(ECO3_INPUTS)
 $(BUILD)/final.inputs: $(FINAL_INPUTS)
 $(BUILD)/gds.inputs: $(GDS_INPUTS)
 
@@ -139,9 +141,12 @@ endef
 $(BUILD)/eco.odb $(BUILD)/eco_after.spef &: $(BUILD)/eco.inputs
 	$(call eco_round,eco,$(BUILD)/routed.odb,$(BUILD)/routed.spef)
 
-# The second round works on the first round's result, for what its routing changed
+# Each later round works on the round before, for what its routing changed
 $(BUILD)/eco2.odb $(BUILD)/eco2_after.spef &: $(BUILD)/eco2.inputs
 	$(call eco_round,eco2,$(BUILD)/eco.odb,$(BUILD)/eco_after.spef)
+
+$(BUILD)/eco3.odb $(BUILD)/eco3_after.spef &: $(BUILD)/eco3.inputs
+	$(call eco_round,eco3,$(BUILD)/eco2.odb,$(BUILD)/eco2_after.spef)
 
 # The macro-clock ECO on the routed database: a macro clock hung below a leaf gate moves to its root
 # gate's tree. The first full pass needed it; make final FINAL_SOURCE=$(BUILD)/eco_macro_clock.odb

@@ -498,3 +498,24 @@ The first runs past placement found these in the flow and the floorplan.
      - seventh pass's ECO stage (``runs/seventh-pass-eco.rst``): 0 router violations, whole
        sign-off run with routing, DRC and LVS passed; closed for the routing, while the stage's
        setup (-148.2 ps) stays open under slack
+   * - P17
+     - high
+     - Between its repair steps the ECO stage read the extraction again after placement
+       estimates, and OpenSTA's read_spef drops every estimate: nets added by one step had no
+       wire at the next, and re-pinned nets kept networks without their new pins (a 300 um
+       clock net read 0 fF in a dry run on the seventh pass's ECO views).
+     - The extraction is merged with the placement estimate of every net it lacks
+       (``flow/spef_merge.py``), and a net whose pins changed takes a new name so that the
+       estimate serves it; a port's net keeps its name.
+     - second and third ECO rounds on the seventh pass (``runs/seventh-pass-eco-rounds.rst``);
+       the round's own figures after routing come from extraction in both forms
+   * - P18
+     - high
+     - In the second ECO round on the seventh pass, renaming re-pinned nets renamed the scan
+       inputs' nets after the shift round's hold buffers, and the final netlist left 14 hold
+       buffers' inputs undriven and 14 scan inputs unread (sign-off structure check; the scan
+       shift failed on every chain), though the layout was right and LVS passed.
+     - Port nets keep their names (``eco_renew_net``). The second and third rounds' databases
+       had the names put back by hand before their final views were written.
+     - sign-off structure check and ``scripts/scan_shift.py`` on the corrected views
+       (``runs/seventh-pass-eco-rounds.rst``)

@@ -768,10 +768,15 @@ leaves of their own, so that the hanging starts from fewer late feeds. The ECO s
 routes globally from the routed block's own guides, incrementally, so that only the nets
 it changed get new guides and lose their wires.
 
-The ECO stage runs in two rounds (``make eco eco2``): the first on the routed block, the
-second on the first round's routed and extracted result, since the first round's own
-routing moves timing (on the seventh pass it took one AXI read-data input net from 19.2 to
-47.1 fF). Between its repair steps a round reads the extracted parasitics for every net
+The ECO stage runs in three rounds (``make eco eco2 eco3``): the first on the routed block,
+each later one on the round before's routed and extracted result, since a round's own
+routing moves timing (on the seventh pass the first took one AXI read-data input net from
+19.2 to 47.1 fF). Each round also gives useful skew to a late register, without a gate
+above it, that starts at least 5 of the worst setup misses: its clock pin moves to a tree
+net of its clock within 90 um that arrives earlier by its worst miss and 20 ps, by 20 to
+100 ps (on the seventh pass, the reset synchroniser's last stage, from 645 to 557 ps at
+SS). A round makes its clock edits before its shift-mode hold repair, so that the repair
+sees the clock they leave. Between its repair steps a round reads the extracted parasitics for every net
 whose pins are as extracted and the placement estimate for every other net, which takes a
 new name for the purpose (``flow/spef_merge.py``).
 

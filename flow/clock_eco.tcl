@@ -152,9 +152,17 @@ proc eco_clock_pins_below {inst} {
 # would get its old extracted network, in which the moved loads have no node and so no wire delay:
 # on the seventh pass's ECO views a dry run of the leaf ECO read port registers 56 ps early that
 # way, behind a net of 300 um whose extracted wire then held 5 fF. Returns the new name.
+#
+# A port's net keeps its name, which only loses its old network's wire delay to new pins: the
+# netlist writer joins a port to its net by name, and in the seventh pass's second round the scan
+# inputs' nets, renamed after the shift round's hold buffers, left those buffers' inputs undriven in
+# the final netlist (sign-off's structure check, and the project's scan shift).
 proc eco_renew_net {net} {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+    }
+    if {[llength [$net getBTerms]]} {
+        return [$net getName]
     }
     set block [ord::get_db_block]
     set base "[$net getName]_eco"
@@ -385,7 +393,11 @@ proc clock_slew_eco {} {
         }
         set x [expr {int($x / [llength $iterms])}]
         set y [expr {int($y / [llength $iterms])}]
+        # An earlier ECO round's buffers keep their names
         incr index
+        while {[$block findInst "clock_split_$index"] ne "NULL"} {
+            incr index
+        }
         set buffer [odb::dbInst_create $block $master "clock_split_$index"]
         set net [odb::dbNet_create $block "clock_split_${index}_net"]
         $net setSigType CLOCK
@@ -587,4 +599,104 @@ proc clock_leaf_eco {spef} {
     eco_read_parasitics $spef
     eco_report_ports "leaf after" $ports $mean_slow $mean_fast
     return $renamed
+}
+
+# Useful skew for a register that starts many setup misses and whose clock arrives late: its clock
+# pin moves to a nearby tree net, without a gate above it, that arrives earlier by about its worst
+# miss. Sourced by flow/eco.tcl with the functional constraints loaded; the hold repair that
+# follows covers its paths. On the seventh pass's second ECO round the reset synchroniser's last
+# stage (clock 645 ps at SS, the end of the ungated branch's longest path, beside the clock pin)
+# started the worst misses, -89.5 ps into bank-buffer registers whose clocks arrive about 100 ps
+# before its own, and the trunk's chain of delay buffers passes within 20 um of it.
+proc clock_skew_eco {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    sta::worst_slack_cmd max
+    set starts {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $::clock_skew_eco_paths \
+                          -endpoint_path_count 1 -slack_max 0] {
+        set pin [get_property $path_end startpoint]
+        set slack [get_property $path_end slack]
+        # A port starts no register's path
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set inst [$iterm getInst]
+        if {![eco_is_register $inst]} continue
+        set name [$inst getName]
+        if {![dict exists $starts $name]} {
+            dict set starts $name [list 0 0.0]
+        }
+        lassign [dict get $starts $name] count worst
+        dict set starts $name [list [incr count] [expr {min($worst, $slack)}]]
+    }
+    # The clock net at the top of a tree buffer's path, through buffers alone; empty where a gate
+    # or another cell stands above it
+    proc ungated_root {inst} {
+        set net [[$inst findITerm A] getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                return [$net getName]
+            }
+            set above [$driver getInst]
+            if {![string match BUF* [[$above getMaster] getName]]} {
+                return ""
+            }
+            set net [[$above findITerm A] getNet]
+        }
+        return ""
+    }
+    set nets {}
+    dict for {name entry} $starts {
+        lassign $entry count worst
+        if {$count < $::clock_skew_eco_min_paths} continue
+        set inst [$block findInst $name]
+        set clock_net [[$inst findITerm CLK] getNet]
+        set driver [$clock_net getFirstOutput]
+        set root ""
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set root [ungated_root [$driver getInst]]
+        }
+        if {$root eq ""} {
+            puts "Clock ECO skew: $name starts $count misses (worst [format %.1f $worst] ps) below a gate; left alone"
+            continue
+        }
+        set arrival [lindex [eco_corner_arrivals "$name/CLK"] 0]
+        set shift [expr {min(-$worst + $::clock_skew_eco_margin, $::clock_skew_eco_max)}]
+        set target [expr {$arrival - $shift}]
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_error 0
+        foreach candidate [$block getInsts] {
+            if {![string match BUF* [[$candidate getMaster] getName]]} continue
+            set output [[$candidate findITerm Y] getNet]
+            if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || $output eq $clock_net} continue
+            lassign [$candidate getLocation] cx cy
+            if {abs($cx - $x) + abs($cy - $y) > $::clock_skew_eco_reach * $dbu} continue
+            if {[catch {eco_corner_arrivals "[$candidate getName]/Y"} times]} continue
+            # At least the least shift earlier, and at most the largest
+            set early [expr {$arrival - [lindex $times 0]}]
+            if {$early < $::clock_skew_eco_min || $early > $::clock_skew_eco_max} continue
+            set error [expr {abs([lindex $times 0] - $target)}]
+            if {$best eq "" || $error < $best_error} {
+                if {[ungated_root $candidate] ne $root} continue
+                set best $candidate
+                set best_error $error
+                set best_arrival [lindex $times 0]
+            }
+        }
+        if {$best eq ""} {
+            puts "Clock ECO skew: $name starts $count misses; no tree net of its clock within reach that is early enough"
+            continue
+        }
+        set new_net [[$best findITerm Y] getNet]
+        set iterm [$inst findITerm CLK]
+        $iterm disconnect
+        $iterm connect $new_net
+        dict set nets [$clock_net getName] 1
+        dict set nets [$new_net getName] 1
+        puts [format "Clock ECO skew: %s starts %d misses (worst %.1f ps); clock from %.1f to %.1f ps at SS (%s, target %.1f)" \
+            $name $count $worst $arrival $best_arrival [$best getName] $target]
+    }
+    return [lmap name [dict keys $nets] {eco_renew_net [$block findNet $name]}]
 }

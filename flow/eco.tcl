@@ -84,7 +84,19 @@ proc snapshot {} {
 }
 set before [snapshot]
 
-# Shift mode first, for the scan inputs that functional mode does not time. The functional
+# The clock edits come first (flow/clock_eco.tcl), since every repair works on the clock it finds:
+# late port registers, useful skew for a late register that starts many setup misses, and clock
+# pins with too much slew. They judge on the functional constraints.
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+renew_parasitics
+report_clock_slack eco_before
+set clock_eco_nets [clock_leaf_eco $source_spef]
+lappend clock_eco_nets {*}[clock_eco $source_spef $clock_eco_early_routed]
+lappend clock_eco_nets {*}[clock_skew_eco]
+lappend clock_eco_nets {*}[clock_slew_eco]
+
+# Shift mode next, for the scan inputs that functional mode does not time. The functional
 # constraints read next replace its clocks, port delays and case analysis.
 # Each mode's constraints are read on the extracted parasitics, since their port budgets count from
 # the register nearest the mean clock arrival at that time (see flow/cts.tcl)
@@ -120,13 +132,6 @@ unset_path_exceptions -hold -to $scan_data_pins
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 renew_parasitics
-report_clock_slack eco_before
-
-# Late port registers and clock pins with too much slew first (flow/clock_eco.tcl), since timing
-# repair works on the clock it finds
-set clock_eco_nets [clock_leaf_eco $source_spef]
-lappend clock_eco_nets {*}[clock_eco $source_spef $clock_eco_early_routed]
-lappend clock_eco_nets {*}[clock_slew_eco]
 report_clock_slack eco_clock
 repair_step repair_design_with_scan_enable
 # Without buffer removal: in the second round on the seventh pass, repair_timing crashed (signal 11)

@@ -23,3 +23,14 @@ set clock_leaf_eco_reach 25
 # this early, in ps at SS and FF: the leaf ECO has taken the latest ones in by then, and sign-off
 # allows 50
 set clock_eco_early_routed 35
+
+# Useful skew (flow/clock_eco.tcl): a register that starts at least this many of the worst setup
+# misses, counted over this many endpoints, has its clock moved earlier by its worst miss and a
+# margin, by at least the least shift and at most the largest, to a tree net within reach (ps, um).
+# On the seventh pass the reset synchroniser's nearest tree net early enough stood 85 um away.
+set clock_skew_eco_paths 500
+set clock_skew_eco_min_paths 5
+set clock_skew_eco_margin 20
+set clock_skew_eco_min 20
+set clock_skew_eco_max 100
+set clock_skew_eco_reach 90

@@ -99,7 +99,7 @@ Every miss is listed with its figure in `signoff/pending`. The main ones:
 | Command | What it does |
 |---|---|
 | `make synth floorplan pdn place` | Yosys synthesis and the OpenROAD stages, each saving its database under `build/tag_engine/` |
-| `make cts global_route route eco eco2 final gds` | the clock tree, global and detailed routing, two ECO rounds (the first on the routed database with parasitics extracted in a stage of their own, the second on the first round's routed and extracted result), filler and final views (database, DEF, netlist, SPEF), and the GDS |
+| `make cts global_route route eco eco2 eco3 final gds` | the clock tree, global and detailed routing, three ECO rounds (the first on the routed database with parasitics extracted in a stage of their own, each later one on the round before's routed and extracted result), filler and final views (database, DEF, netlist, SPEF), and the GDS |
 | `make eco-macro-clock` | the macro-clock ECO on the routed database of the first full pass (moves a macro clock hung below a leaf gate onto its root gate's tree); the clock stage no longer makes such a hang. Its one run stopped with DRT-1231 |
 | `make handoff` | GDS, LEF abstract, timing models at SS, TT and FF, netlist, SPEF and SDC in `build/tag_engine/handoff/` |
 | `make ir` | static IR drop on the floorplan, fed at the bump pads |
