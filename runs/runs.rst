@@ -207,6 +207,16 @@ ideal clocks before the tree. Area is standard-cell area by Liberty, without mac
      - 7,935 router violations left after 64 iterations
      - 392 instances added
      - 22,603 (56.16%) final
+   * - :doc:`seventh-pass-eco-rounds`
+     - 2f1bfbb
+     - second and third ECO rounds on the seventh pass, to final views and a whole sign-off run
+     - -89.5 after the second round, -51.5 after the third (sign-off)
+     - -2.03 and -0.50, same runs
+     - met at every corner in both modes after each round
+     - 0 in each incremental global route
+     - 0 router violations in each round; signoff drc passed on the third
+     - 151 and 97 instances added
+     - 22,621 (56.21%) final
    * - :doc:`quarter-load-sleep`
      - a26d646 (taken back in 18b51a2)
      - clock tree; development power runs on the clock-stage databases

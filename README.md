@@ -9,42 +9,53 @@ summaries, tag blocks and level-1 pointers in 11 SRAM macros, walks the table on
 uniformity, and is configured over AHB-Lite on the north edge. It is one flat block, `tag_engine`,
 in ASAP7 at 1.0 GHz.
 
-![Final layout of the seventh full pass after its ECO](runs/layout_seventh_pass_eco.png)
+![Final layout of the seventh full pass after its third ECO round](runs/layout_seventh_pass_eco3.png)
 
 The design is **not signed off**. The RTL was frozen at commit 1434a6c (see the specification's
 RTL freeze section) and changed once since, at commit 2f1bfbb, where the fourth pass's setup
 report called for copies of the bank row's selects. The die is 251.10 by 167.40 um (42,034 um2).
 
-The last whole `signoff run` was made on the seventh full pass after its ECO stage (RTL 2f1bfbb,
-flow commit 6c1ae48, final views from the ECO database; `runs/seventh-pass-eco.rst`, figures in
-`runs/signoff.csv`). It ended **SIGNOFF OPEN** with 25 checks passed and no check failed: the
-final netlist is proved equal to the RTL and to the synthesised netlist, passes all twelve bench
-runs at gate level, routes with no violation, passes the DRC deck and LVS, and the static IR drop
-is within its limit. Open, each with its row in `signoff/pending`:
+The last whole `signoff run` was made on the seventh full pass after its third ECO round (RTL
+2f1bfbb, ECO rounds run by hand with the flow of commit 5607b77 less its port-net fix, final views
+written after the round's renamed port nets had their names put back by hand;
+`runs/seventh-pass-eco-rounds.rst`, figures in `runs/signoff.csv`). It ended **SIGNOFF OPEN** with 25 checks passed and none failed: the final netlist is proved
+equal to the RTL and to the synthesised netlist, passes all twelve bench runs at gate level, routes
+with no violation, passes the DRC deck and LVS, and the static IR drop is within its limit.
+Open, each with its row in `signoff/pending`:
 
-- setup at SS misses by 148.2 ps on 127 endpoints (TNS -2.63 ns), worst an AXI read-data input
-  whose net the ECO's routing took a long way round (before the ECO, -90.7 ps on 227);
-- hold misses by 2.7 ps at FF on 4 endpoints; shift-mode hold is met;
-- clk_mc port skew is 88.7 ps at SS against 50 (worst an AXI write-length register, late);
-  clock slew at TT passes;
-- 57 pins are over the 0.32 ns slew limit at SS (826 before the ECO);
-- quarter-load power is 41.6% of full load against 40% (idle 8.7%, within its 15%).
+- setup at SS misses by 51.5 ps on 43 endpoints (TNS -0.50 ns), worst the reset synchroniser's
+  last stage into a bank buffer's register (-148.2 ps on 127 after the first ECO round); hold is
+  met at every corner in both modes;
+- 25 pins are over the 0.32 ns slew limit at SS (33 at TT, 48 at FF), worst a setup-repair
+  clone's input;
+- clock slew at TT is 92.2 ps against 60 at one pin, the reset synchroniser's clock after the
+  third round's useful skew moved it to a tree net 85 um away (the second round passed every
+  clocks item, at 52.8 ps);
+- quarter-load power is 41.5% of full load against 40% (idle 8.7%, within its 15%), measured on
+  the second round's final netlist.
 
-The ECO stage gave final views for the first time on this pass: its incremental global route
-ends in seconds with unchanged cells locked in legalisation, and its detailed routing runs in
-sessions of its own. A second ECO round, for the setup that its routing cost, has not been run.
+clk_mc port skew is within sign-off's 50 ps at every corner (47.4 ps at SS, 88.7 after the first
+round): a leaf clock ECO took out the port leaves' repeaters and passed leaves up past shared
+buffers. The project's own port-register target of 30 ps (finding B2) is still missed.
+
+The ECO stage now runs in three rounds, each on the round before's routed and extracted result.
+Between repair steps it reads the extraction merged with the placement estimate of every net
+the extraction lacks; before, OpenSTA dropped the estimates, so nets added by one step had no
+wire at the next. The third round gives useful skew to a late register that starts many setup
+misses. The rounds were run by hand with the Makefile's commands, not yet end to end from make.
 
 Earlier passes, in their records under `runs/`: the third pass (RTL 1434a6c) made the first
 whole run; the fifth ordered scan chains by clock gate (hold cells at the clock stage from
 18,557 to 6,371); the sixth timed the shift rounds as sign-off does and made the RTL comparison
 pass with the select copies under `[[retimed]]`; the seventh runs the clock ECO's rule at the
-clock stage (port skew 155.2 to 116.0 ps at SS), and its ECO stage took port skew to 88.7 ps and
-slew misses from 826 to 57 pins.
+clock stage (port skew 155.2 to 116.0 ps at SS), and its ECO rounds took port skew to 47.4 ps,
+slew misses from 826 to 25 pins and setup from -90.7 to -51.5 ps.
 
 ## Targets and results
 
-Figures come from the seventh full pass after its ECO stage (RTL 2f1bfbb, flow 6c1ae48, final
-views from the ECO database) and its whole `signoff run`, unless the row names another run. `runs/runs.rst` has the
+Figures come from the seventh full pass after its third ECO round (RTL 2f1bfbb, ECO rounds with
+the flow of commit 5607b77 as described above) and its whole `signoff run`, unless the row names
+another run. `runs/runs.rst` has the
 table of runs.
 
 | Target | Specification | Measured | Run |
@@ -57,42 +68,49 @@ table of runs.
 | Final netlist against the RTL | equivalent | passed: 15,541 of 15,549 registers' next states proved; 8 of 48,783 compare points rest on 20,000 random cycles, with 0 differences in 64 random runs | signoff rtl check |
 | Coverage on RTL | 90% of lines and branches | passed (3 of 3 items) | signoff coverage check |
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90% | signoff mutants check |
-| clk_mc setup at SS, 5% OCV | WNS at least 0 ps | -148.2 ps over 127 endpoints, TNS -2.63 ns (missed); -90.7 ps before the ECO; met at the end of the global-route stage on its estimate | signoff slack check |
-| Hold at SS, TT and FF | WNS at least 0 ps | met at SS and TT; -2.7 ps at FF over 4 in both modes (missed); shift met at SS | signoff slack check |
+| clk_mc setup at SS, 5% OCV | WNS at least 0 ps | -51.5 ps over 43 endpoints, TNS -0.50 ns (missed); -90.7 ps before the ECO rounds, -148.2 after the first and -89.5 after the second; met at the end of the global-route stage on its estimate | signoff slack check |
+| Hold at SS, TT and FF | WNS at least 0 ps | met at every corner in both modes (worst 6.2 ps at FF) | signoff slack check |
 | Placed timing at SS | clk_mc WNS at least -50 ps | 0.0 ps after the placement stage's setup repair (met); -553.2 ps on the estimate before it | seventh full pass, placement |
-| Clock port skew | 50 ps clk_mc, 125 ps hclk | clk_mc 88.7 ps at SS, 68.2 TT, 57.9 FF (missed); hclk passes | signoff clocks check |
-| Clock slew at TT | at most 60 ps | passes | signoff clocks check |
-| Slew at SS | at most 320 ps | 479 ps, 57 pins over (missed) | signoff electrical check |
-| Utilization | 52% | 52.61% placed, 56.16% final | `scripts/check_utilization.tcl` |
+| Clock port skew | 50 ps clk_mc, 125 ps hclk | clk_mc 47.4 ps at SS, 39.6 TT, 35.2 FF (met); hclk passes | signoff clocks check |
+| Clock slew at TT | at most 60 ps | 92.2 ps at one pin (missed): the reset synchroniser's clock pin, which the third round's useful skew hung on an 85 um branch; 52.8 ps after the second round | signoff clocks check |
+| Slew at SS | at most 320 ps | 359 ps, 25 pins over (missed); 33 over at TT, 48 at FF | signoff electrical check |
+| Utilization | 52% | 52.61% placed, 56.21% final | `scripts/check_utilization.tcl` |
 | Outline | 3:2 | 251.10 x 167.40 um | floorplan |
-| Placed instances | about 71,000 (corrected from the planned 50,000) | 71,418 (65,555 cells, 5,852 taps and end caps, 11 macros); 81,725 final before the ECO stage, which added 392 | seventh full pass and its ECO |
-| SLVT share | at most 25% of cells | 5.35% placed, 5.91% final | `scripts/check_vt.tcl` |
+| Placed instances | about 71,000 (corrected from the planned 50,000) | 71,418 (65,555 cells, 5,852 taps and end caps, 11 macros); 76,502 standard cells final after the three ECO rounds | seventh full pass and its ECO rounds |
+| SLVT share | at most 25% of cells | 5.35% placed, 6.06% final | `scripts/check_vt.tcl` |
 | Scan shift | every chain | 16 chains shift their pattern back on the final netlist (longest 995 flops) | `scripts/scan_shift.py` |
 | Reset | no unknown control output after reset | 9 control outputs known for 1,000 cycles after both resets | `scripts/reset_x.py` |
-| Port-register clock arrival | within 30 ps of the mean at SS and FF | clk_mc worst 88.8 ps at SS and 58.0 at FF (missed); hclk 35.5 ps at SS (missed), 13.8 at FF | `scripts/clock_report.tcl` on the final database with extracted parasitics |
+| Port-register clock arrival | within 30 ps of the mean at SS and FF | clk_mc worst 47.4 ps at SS and 35.2 at FF (missed); hclk 36.0 ps at SS (missed), 14.0 at FF | `scripts/clock_report.tcl` on the final database with extracted parasitics |
 | Static IR drop | at most 2.4% at full load | VDD 1.27%, VSS 2.00% | signoff ir check |
-| Idle and quarter-load power | at most 15% and 40% of full load | 8.7% and 41.6% (quarter load missed) | `make check-power-ratios` on the final netlist |
+| Idle and quarter-load power | at most 15% and 40% of full load | 8.7% and 41.5% on the second ECO round's final netlist (quarter load missed; not run on the third round's) | `make check-power-ratios` on the final netlist |
 | Routing | no overflow, DRC and LVS clean | zero overflow, no router violation, DRC deck and LVS passed | signoff routing, drc and lvs checks |
 
 ## Open items
 
 Every miss is listed with its figure in `signoff/pending`. The main ones:
 
-- Timing after routing: setup at SS and hold at FF, as above. The ECO's routing lengthened an
-  AXI read-data input net (19.2 to 47.1 fF), which set the new worst setup path, and a second ECO
-  round on the new parasitics has not been run (`runs/seventh-pass-eco.rst`).
-- Clock tree: clk_mc port skew, worst an AXI register arriving late. The clock ECO, which only
-  takes delay buffers out, took it from 116.0 to 88.7 ps at SS; the rest needs the tree itself.
-- Electrical: 57 pins over the slew limit at SS, worst the same AXI read-data input and repair
-  clones' inputs.
-- Quarter-load power, 41.6% of full load against 40%. One RTL attempt, letting the walker and
+- Timing after routing: setup at SS, as above. The worst paths start at the reset
+  synchroniser's last stage; the third round's useful skew moved its clock 88 ps earlier and
+  repair met them on estimates, but routing left -51.5 ps. A further round, or a register
+  copy of the synchronised reset near the bank buffers, is the next step
+  (`runs/seventh-pass-eco-rounds.rst`).
+- The ECO rounds ran by hand; `make eco eco2 eco3` has not run them end to end on a fresh build,
+  and the port-net fix that followed the second and third rounds (whose port nets were renamed
+  back by a script run by hand) has not yet run in a round.
+- Clock tree: clk_mc port skew passes sign-off; the project's own 30 ps target for port
+  registers (finding B2) is missed at 47.4 ps (SS) and 35.2 ps (FF). The useful-skew step
+  checks no slew at the moved pin: it needs a buffer beside the register, fed from the
+  chosen net, in place of the long branch.
+- Electrical: 25 pins over the slew limit at SS, worst setup-repair clones' inputs.
+- Quarter-load power, 41.5% of full load against 40% (second ECO round's netlist). One RTL attempt, letting the walker and
   AXI groups sleep through their waits, raised the ratio from 41.2% to 41.8% on development power
   runs at the clock stage and was taken back (`runs/quarter-load-sleep.rst`). The lookup group's
   tree, open for every internal op, holds what remains.
 - Mutants: the check passes. Three survivors are argued equivalent in `signoff/pending`; the
   mutants check itself left them undecided.
 - Hand-off views (`make handoff`) have been written from the seventh pass's routed final views
-  before its ECO, which are not signed off (`runs/seventh-pass.rst`); none from the ECO views yet.
+  before its ECO, which are not signed off (`runs/seventh-pass.rst`); none from the ECO rounds'
+  views yet.
 
 ## Using the repository
 
