@@ -22,17 +22,18 @@ GLOBAL_ROUTE_INPUTS := $(BUILD)/cts.odb flow/global_route.tcl flow/slack.tcl flo
 ROUTE_INPUTS := $(BUILD)/global_route.odb flow/detail_route.tcl flow/settings/route.tcl $(LIBRARIES)
 EXTRACT_INPUTS := $(BUILD)/routed.odb flow/extract.tcl $(LIBRARIES)
 ECO_INPUTS = $(BUILD)/routed.odb $(BUILD)/routed.spef $(ECO_SCRIPTS)
-ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/clock_eco.tcl flow/spef_merge.py flow/slack.tcl flow/settings/route.tcl \
+ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/clock_eco.tcl flow/slew_eco.tcl flow/spef_merge.py flow/slack.tcl flow/settings/route.tcl \
 	flow/settings/place.tcl flow/settings/eco.tcl constraints/func.sdc constraints/shift.sdc $(LIBRARIES)
 ECO2_INPUTS := $(BUILD)/eco.odb $(BUILD)/eco_after.spef $(ECO_SCRIPTS)
 ECO3_INPUTS := $(BUILD)/eco2.odb $(BUILD)/eco2_after.spef $(ECO_SCRIPTS)
-# The final views come from the third ECO round's database; FINAL_SOURCE names another, such as
+ECO4_INPUTS := $(BUILD)/eco3.odb $(BUILD)/eco3_after.spef $(ECO_SCRIPTS)
+# The final views come from the fourth ECO round's database; FINAL_SOURCE names another, such as
 # an earlier round's or the routed one
-FINAL_SOURCE ?= $(BUILD)/eco3.odb
+FINAL_SOURCE ?= $(BUILD)/eco4.odb
 FINAL_INPUTS := $(FINAL_SOURCE) flow/finish.tcl flow/settings/route.tcl flow/settings/finish.tcl $(LIBRARIES)
 GDS_INPUTS := $(BUILD)/final.def flow/gds.sh flow/settings/common.tcl
 
-.PHONY: synth floorplan pdn place ir cts global_route route eco eco2 eco3 eco-macro-clock final gds check-floorplan check-floorplan-fails check-power-sources-fails FORCE
+.PHONY: synth floorplan pdn place ir cts global_route route eco eco2 eco3 eco4 eco-macro-clock final gds check-floorplan check-floorplan-fails check-power-sources-fails FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -45,6 +46,7 @@ route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
 eco2: $(BUILD)/eco2.odb
 eco3: $(BUILD)/eco3.odb
+eco4: $(BUILD)/eco4.odb
 eco-macro-clock: $(BUILD)/eco_macro_clock.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
@@ -68,6 +70,7 @@ $(BUILD)/extract.inputs: $(EXTRACT_INPUTS)
 $(BUILD)/eco.inputs: $(ECO_INPUTS)
 $(BUILD)/eco2.inputs: $(ECO2_INPUTS)
 $(BUILD)/eco3.inputs: $(ECO3_INPUTS)
+$(BUILD)/eco4.inputs: $(ECO4_INPUTS)
 $(BUILD)/final.inputs: $(FINAL_INPUTS)
 $(BUILD)/gds.inputs: $(GDS_INPUTS)
 
@@ -147,6 +150,9 @@ $(BUILD)/eco2.odb $(BUILD)/eco2_after.spef &: $(BUILD)/eco2.inputs
 
 $(BUILD)/eco3.odb $(BUILD)/eco3_after.spef &: $(BUILD)/eco3.inputs
 	$(call eco_round,eco3,$(BUILD)/eco2.odb,$(BUILD)/eco2_after.spef)
+
+$(BUILD)/eco4.odb $(BUILD)/eco4_after.spef &: $(BUILD)/eco4.inputs
+	$(call eco_round,eco4,$(BUILD)/eco3.odb,$(BUILD)/eco3_after.spef)
 
 # The macro-clock ECO on the routed database: a macro clock hung below a leaf gate moves to its root
 # gate's tree. The first full pass needed it; make final FINAL_SOURCE=$(BUILD)/eco_macro_clock.odb

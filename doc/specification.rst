@@ -768,17 +768,25 @@ leaves of their own, so that the hanging starts from fewer late feeds. The ECO s
 routes globally from the routed block's own guides, incrementally, so that only the nets
 it changed get new guides and lose their wires.
 
-The ECO stage runs in three rounds (``make eco eco2 eco3``): the first on the routed block,
+The ECO stage runs in four rounds (``make eco eco2 eco3 eco4``): the first on the routed block,
 each later one on the round before's routed and extracted result, since a round's own
 routing moves timing (on the seventh pass the first took one AXI read-data input net from
-19.2 to 47.1 fF). Each round also gives useful skew to a late register, without a gate
+19.2 to 47.1 fF). Each round first gives a buffer of its own to every load pin whose slew on
+the extraction is 305 ps or more at SS or FF (``flow/slew_eco.tcl``; the kit's limit is
+320 ps): one buffer per group of such loads within 20 um, halfway to the driver where the
+group stands more than 40 um from it. The resizer's own slew repair judges a net on its own
+wire estimate, and on the seventh pass it left the far loads of long routed nets over the
+limit (359 ps at a BUFx16f's far loads, 17.8 ps at its output). Each round also gives useful skew to a late register, without a gate
 above it, that starts at least 5 of the worst setup misses: its clock pin moves to a tree
 net of its clock within 90 um that arrives earlier by its worst miss and 20 ps, by 20 to
 100 ps (on the seventh pass, the reset synchroniser's last stage, from 645 to 557 ps at
-SS). A round makes its clock edits before its shift-mode hold repair, so that the repair
+SS). A tree net that also feeds port registers is neither the source nor the target of such
+a move, since the moved wire changes its load and the port registers below it move too.
+A round makes its clock edits before its shift-mode hold repair, so that the repair
 sees the clock they leave. Between its repair steps a round reads the extracted parasitics for every net
 whose pins are as extracted and the placement estimate for every other net, which takes a
-new name for the purpose (``flow/spef_merge.py``).
+new name for the purpose (``flow/spef_merge.py``). Setup repair in a round keeps a margin
+of 10 ps, since the nets a round changes are timed on estimates until they are routed.
 
 Interfaces
 ----------

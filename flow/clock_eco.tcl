@@ -138,7 +138,10 @@ proc eco_clock_pins_below {inst} {
                     lappend nets $out
                 }
             } elseif {[string match ICG* $master]} {
-                lappend nets [[$below findITerm GCLK] getNet]
+                set out [[$below findITerm GCLK] getNet]
+                if {$out ne "NULL"} {
+                    lappend nets $out
+                }
             } elseif {[eco_is_register $below]} {
                 lappend pins "[$below getName]/CLK"
             }
@@ -646,12 +649,45 @@ proc clock_skew_eco {} {
         }
         return ""
     }
+    # A tree net that feeds port registers, through its other loads, keeps its load: the wire to a
+    # moved register comes off or onto it, and the port registers below move with it. On the seventh
+    # pass the third round hung the reset synchroniser's last stage 85 um from
+    # clkbuf_1_0__f_clk_mc_regs, whose net also feeds 69 port registers; a dry run on that round's
+    # views put them from -22 to +15 ps about the mean at SS, so that taking the wire off again could
+    # move some to about -50.
+    set port_names {}
+    foreach port [eco_port_registers] {
+        dict set port_names $port 1
+    }
+    proc feeds_ports {net skip port_names} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {$load eq $skip} continue
+            if {[dict exists $port_names [$load getName]]} {
+                return 1
+            }
+            # The tree builder's dummy loads (clkload*) drive nothing
+            if {[string match BUF* [[$load getMaster] getName]] && [[$load findITerm Y] getNet] ne "NULL"} {
+                foreach pin [eco_clock_pins_below $load] {
+                    if {[dict exists $port_names [string range $pin 0 end-4]]} {
+                        return 1
+                    }
+                }
+            }
+        }
+        return 0
+    }
     set nets {}
     dict for {name entry} $starts {
         lassign $entry count worst
         if {$count < $::clock_skew_eco_min_paths} continue
         set inst [$block findInst $name]
         set clock_net [[$inst findITerm CLK] getNet]
+        if {[feeds_ports $clock_net $inst $port_names]} {
+            puts "Clock ECO skew: $name starts $count misses (worst [format %.1f $worst] ps); its clock net [$clock_net getName] also feeds port registers; left alone"
+            continue
+        }
         set driver [$clock_net getFirstOutput]
         set root ""
         if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -680,6 +716,7 @@ proc clock_skew_eco {} {
             set error [expr {abs([lindex $times 0] - $target)}]
             if {$best eq "" || $error < $best_error} {
                 if {[ungated_root $candidate] ne $root} continue
+                if {[feeds_ports $output "" $port_names]} continue
                 set best $candidate
                 set best_error $error
                 set best_arrival [lindex $times 0]

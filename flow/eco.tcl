@@ -7,6 +7,7 @@ source flow/settings/route.tcl
 source flow/settings/eco.tcl
 source flow/slack.tcl
 source flow/clock_eco.tcl
+source flow/slew_eco.tcl
 set build $::env(BUILD_DIR)
 # A round reads a routed database and its extracted parasitics and writes ROUND_placed.odb: the
 # first round the routed block's, the second the first round's result (see the Makefile)
@@ -91,6 +92,11 @@ read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 renew_parasitics
 report_clock_slack eco_before
+# Load pins over the slew limit on the extraction first, since their slow edges lengthen the paths
+# that the clock edits judge
+signal_slew_eco $slew_eco_limit
+renew_parasitics
+report_clock_slack eco_slew
 set clock_eco_nets [clock_leaf_eco $source_spef]
 lappend clock_eco_nets {*}[clock_eco $source_spef $clock_eco_early_routed]
 lappend clock_eco_nets {*}[clock_skew_eco]
@@ -136,7 +142,7 @@ report_clock_slack eco_clock
 repair_step repair_design_with_scan_enable
 # Without buffer removal: in the second round on the seventh pass, repair_timing crashed (signal 11)
 # in its first pass as it removed a buffer, inside the incremental global router's removeNet
-repair_step repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_step repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 repair_step repair_timing -hold -hold_margin $hold_margin
 
 # The clones and buffers of timing repair can break the slew limit at their inputs

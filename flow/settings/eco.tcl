@@ -34,3 +34,20 @@ set clock_skew_eco_margin 20
 set clock_skew_eco_min 20
 set clock_skew_eco_max 100
 set clock_skew_eco_reach 90
+
+# A tree net is neither the source nor the target of a useful-skew move where it also feeds port
+# registers (flow/clock_eco.tcl)
+
+# Slew ECO (flow/slew_eco.tcl): load pins at or over this slew on the extracted layout, at the worse
+# of SS and FF, in ps, move to a buffer of their own, one per group of loads within the reach (um).
+# The kit's limit is 320 ps; nets that the round's repairs touch are routed again, so those near the
+# limit move too. A dry run on the seventh pass's third-round views found 51 input pins over 320 ps,
+# 526 at or over 300 and 1,943 over 270.
+set slew_eco_limit 305
+set slew_eco_reach 20
+set slew_eco_buffer BUFx6f_ASAP7_75t_L
+
+# Setup repair in the ECO keeps this margin, in ps: in the seventh pass's third round the stage's
+# own estimate after repair read +0.5 ps and sign-off -51.5 ps on the same database, most of it on
+# nets that the round had changed, which are timed on placement estimates until they are routed
+set eco_setup_margin 10
