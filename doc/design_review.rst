@@ -518,4 +518,25 @@ The first runs past placement found these in the flow and the floorplan.
      - Port nets keep their names (``eco_renew_net``). The second and third rounds' databases
        had the names put back by hand before their final views were written.
      - sign-off structure check and ``scripts/scan_shift.py`` on the corrected views
-       (``runs/seventh-pass-eco-rounds.rst``)
+       (``runs/seventh-pass-eco-rounds.rst``); the fourth round ran with the fix, and its final netlist
+       passed the structure check and the scan shift (``runs/seventh-pass-eco4.rst``)
+   * - P19
+     - medium
+     - The resizer's repair_design judges a net's slew on its own wire estimate, not on the
+       extraction: on the seventh pass's third round it left 25 pins over the 320 ps limit at SS
+       and 48 at FF, far loads of long routed nets (359 ps at a BUFx16f's far loads), one of
+       them the input of a BUFx24 on the worst setup path (182 ps through it).
+     - A slew ECO on the extraction (``flow/slew_eco.tcl``) buffers load pins at or over
+       305 ps before the clock edits. Open: a buffer for one far load alone leaves its own input
+       over the limit; a repeater nearer the driver is not yet tried.
+     - fourth ECO round (``runs/seventh-pass-eco4.rst``): 5 pins over at SS, TT and FF pass;
+       setup -51.5 to -23.2 ps
+   * - P20
+     - medium
+     - The third round's useful skew hung the reset synchroniser's last stage 85 um from a tree
+       net without a buffer of its own (clock slew 92.2 ps at TT against 60), and loaded a net
+       that also feeds 69 port registers, which a later move would shift.
+     - The clock slew ECO gave the pin a buffer beside it in the fourth round; useful skew now
+       leaves alone a tree net that also feeds port registers.
+     - fourth ECO round: clock slew at TT 52.8 ps, clk_mc port skew 47.2 ps at SS (sign-off
+       clocks items all passed)

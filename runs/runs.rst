@@ -217,6 +217,16 @@ ideal clocks before the tree. Area is standard-cell area by Liberty, without mac
      - 0 router violations in each round; signoff drc passed on the third
      - 151 and 97 instances added
      - 22,621 (56.21%) final
+   * - :doc:`seventh-pass-eco4`
+     - 2f1bfbb
+     - fourth ECO round on the seventh pass (slew ECO first), to final views and a whole sign-off run; a fifth round not taken
+     - -23.2 (sign-off); -46.7 after the fifth round on its own extraction
+     - -0.19, same run
+     - met at every corner in both modes
+     - 0 in the incremental global route
+     - 0 router violations; signoff drc passed
+     - 92 instances added
+     - 22,634 (56.24%) final
    * - :doc:`quarter-load-sleep`
      - a26d646 (taken back in 18b51a2)
      - clock tree; development power runs on the clock-stage databases

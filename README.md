@@ -9,52 +9,51 @@ summaries, tag blocks and level-1 pointers in 11 SRAM macros, walks the table on
 uniformity, and is configured over AHB-Lite on the north edge. It is one flat block, `tag_engine`,
 in ASAP7 at 1.0 GHz.
 
-![Final layout of the seventh full pass after its third ECO round](runs/layout_seventh_pass_eco3.png)
+![Final layout of the seventh full pass after its fourth ECO round](runs/layout_seventh_pass_eco4.png)
 
 The design is **not signed off**. The RTL was frozen at commit 1434a6c (see the specification's
 RTL freeze section) and changed once since, at commit 2f1bfbb, where the fourth pass's setup
 report called for copies of the bank row's selects. The die is 251.10 by 167.40 um (42,034 um2).
 
-The last whole `signoff run` was made on the seventh full pass after its third ECO round (RTL
-2f1bfbb, ECO rounds run by hand with the flow of commit 5607b77 less its port-net fix, final views
-written after the round's renamed port nets had their names put back by hand;
-`runs/seventh-pass-eco-rounds.rst`, figures in `runs/signoff.csv`). It ended **SIGNOFF OPEN** with 25 checks passed and none failed: the final netlist is proved
-equal to the RTL and to the synthesised netlist, passes all twelve bench runs at gate level, routes
-with no violation, passes the DRC deck and LVS, and the static IR drop is within its limit.
-Open, each with its row in `signoff/pending`:
+The last whole `signoff run` was made on the seventh full pass after its fourth ECO round (RTL
+2f1bfbb, flow of commit aeb99a0, the round run by hand with the Makefile's commands;
+`runs/seventh-pass-eco4.rst`, figures in `runs/signoff.csv`). It ended **SIGNOFF FAIL** with 25
+checks passed: the clocks check passed every one of its items and failed only on its pending row,
+under which nothing failed any more; that row has been taken out since. The final netlist is
+proved equal to the RTL and to the synthesised netlist, passes all twelve bench runs at gate
+level, routes with no violation, passes the DRC deck and LVS, and the static IR drop is within
+its limit. Open, each with its row in `signoff/pending`:
 
-- setup at SS misses by 51.5 ps on 43 endpoints (TNS -0.50 ns), worst the reset synchroniser's
-  last stage into a bank buffer's register (-148.2 ps on 127 after the first ECO round); hold is
-  met at every corner in both modes;
-- 25 pins are over the 0.32 ns slew limit at SS (33 at TT, 48 at FF), worst a setup-repair
-  clone's input;
-- clock slew at TT is 92.2 ps against 60 at one pin, the reset synchroniser's clock after the
-  third round's useful skew moved it to a tree net 85 um away (the second round passed every
-  clocks item, at 52.8 ps);
-- quarter-load power is 41.5% of full load against 40% (idle 8.7%, within its 15%), measured on
-  the second round's final netlist.
+- setup at SS misses by 23.2 ps on 29 of 32,019 endpoints (TNS -0.19 ns), worst a staging
+  register into a staging macro's write data (-51.5 ps on 43 after the third round, -148.2 after
+  the first); setup is met at TT and FF, and hold at every corner in both modes;
+- 5 pins are over the 0.32 ns slew limit at SS, worst 337 ps at the input of a slew-ECO buffer
+  that took one far load alone (TT and FF pass);
+- quarter-load power is 41.5% of full load against 40% (idle 8.8%, within its 15%).
 
-clk_mc port skew is within sign-off's 50 ps at every corner (47.4 ps at SS, 88.7 after the first
-round): a leaf clock ECO took out the port leaves' repeaters and passed leaves up past shared
-buffers. The project's own port-register target of 30 ps (finding B2) is still missed.
+clk_mc port skew is within sign-off's 50 ps at every corner (47.2 ps at SS, 88.7 after the first
+round) and clock slew at TT is 52.8 ps against 60. The project's own port-register target of
+30 ps (finding B2) is still missed.
 
-The ECO stage now runs in three rounds, each on the round before's routed and extracted result.
-Between repair steps it reads the extraction merged with the placement estimate of every net
-the extraction lacks; before, OpenSTA dropped the estimates, so nets added by one step had no
-wire at the next. The third round gives useful skew to a late register that starts many setup
-misses. The rounds were run by hand with the Makefile's commands, not yet end to end from make.
+The ECO stage runs in four rounds, each on the round before's routed and extracted result. Each
+round first buffers load pins whose slew on the extraction is 305 ps or more
+(`flow/slew_eco.tcl`), since the resizer judges slew on its own wire estimate and left such pins;
+on the seventh pass that step alone took the estimated worst setup from -51.5 to -24.8 ps, as one
+of those pins sat on the worst reset path. A fifth round was tried and not taken (-46.7 ps on its
+own extraction). The rounds were run by hand with the Makefile's commands, not yet end to end
+from make.
 
 Earlier passes, in their records under `runs/`: the third pass (RTL 1434a6c) made the first
 whole run; the fifth ordered scan chains by clock gate (hold cells at the clock stage from
 18,557 to 6,371); the sixth timed the shift rounds as sign-off does and made the RTL comparison
 pass with the select copies under `[[retimed]]`; the seventh runs the clock ECO's rule at the
-clock stage (port skew 155.2 to 116.0 ps at SS), and its ECO rounds took port skew to 47.4 ps,
-slew misses from 826 to 25 pins and setup from -90.7 to -51.5 ps.
+clock stage (port skew 155.2 to 116.0 ps at SS), and its ECO rounds took port skew to 47.2 ps,
+slew misses from 826 to 5 pins and setup from -90.7 to -23.2 ps.
 
 ## Targets and results
 
-Figures come from the seventh full pass after its third ECO round (RTL 2f1bfbb, ECO rounds with
-the flow of commit 5607b77 as described above) and its whole `signoff run`, unless the row names
+Figures come from the seventh full pass after its fourth ECO round (RTL 2f1bfbb, the fourth
+round with the flow of commit aeb99a0 as described above) and its whole `signoff run`, unless the row names
 another run. `runs/runs.rst` has the
 table of runs.
 
@@ -68,41 +67,39 @@ table of runs.
 | Final netlist against the RTL | equivalent | passed: 15,541 of 15,549 registers' next states proved; 8 of 48,783 compare points rest on 20,000 random cycles, with 0 differences in 64 random runs | signoff rtl check |
 | Coverage on RTL | 90% of lines and branches | passed (3 of 3 items) | signoff coverage check |
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90% | signoff mutants check |
-| clk_mc setup at SS, 5% OCV | WNS at least 0 ps | -51.5 ps over 43 endpoints, TNS -0.50 ns (missed); -90.7 ps before the ECO rounds, -148.2 after the first and -89.5 after the second; met at the end of the global-route stage on its estimate | signoff slack check |
-| Hold at SS, TT and FF | WNS at least 0 ps | met at every corner in both modes (worst 6.2 ps at FF) | signoff slack check |
+| clk_mc setup at SS, 5% OCV | WNS at least 0 ps | -23.2 ps over 29 endpoints, TNS -0.19 ns (missed); -90.7 ps before the ECO rounds, -148.2 after the first, -89.5 after the second and -51.5 after the third; met at the end of the global-route stage on its estimate | signoff slack check |
+| Hold at SS, TT and FF | WNS at least 0 ps | met at every corner in both modes (worst 7.6 ps at FF) | signoff slack check |
 | Placed timing at SS | clk_mc WNS at least -50 ps | 0.0 ps after the placement stage's setup repair (met); -553.2 ps on the estimate before it | seventh full pass, placement |
-| Clock port skew | 50 ps clk_mc, 125 ps hclk | clk_mc 47.4 ps at SS, 39.6 TT, 35.2 FF (met); hclk passes | signoff clocks check |
-| Clock slew at TT | at most 60 ps | 92.2 ps at one pin (missed): the reset synchroniser's clock pin, which the third round's useful skew hung on an 85 um branch; 52.8 ps after the second round | signoff clocks check |
-| Slew at SS | at most 320 ps | 359 ps, 25 pins over (missed); 33 over at TT, 48 at FF | signoff electrical check |
-| Utilization | 52% | 52.61% placed, 56.21% final | `scripts/check_utilization.tcl` |
+| Clock port skew | 50 ps clk_mc, 125 ps hclk | clk_mc 47.2 ps at SS, 39.9 TT, 35.3 FF (met); hclk passes | signoff clocks check |
+| Clock slew at TT | at most 60 ps | 52.8 ps (met); 92.2 ps after the third round at the reset synchroniser's clock pin, which the fourth round gave a buffer of its own | signoff clocks check |
+| Slew at SS | at most 320 ps | 337 ps, 5 pins over (missed); TT and FF pass; 25 over at SS after the third round | signoff electrical check |
+| Utilization | 52% | 52.61% placed, 56.24% final | `scripts/check_utilization.tcl` |
 | Outline | 3:2 | 251.10 x 167.40 um | floorplan |
-| Placed instances | about 71,000 (corrected from the planned 50,000) | 71,418 (65,555 cells, 5,852 taps and end caps, 11 macros); 76,502 standard cells final after the three ECO rounds | seventh full pass and its ECO rounds |
-| SLVT share | at most 25% of cells | 5.35% placed, 6.06% final | `scripts/check_vt.tcl` |
+| Placed instances | about 71,000 (corrected from the planned 50,000) | 71,418 (65,555 cells, 5,852 taps and end caps, 11 macros); 76,594 standard cells final after the four ECO rounds | seventh full pass and its ECO rounds |
+| SLVT share | at most 25% of cells | 5.35% placed, 6.12% final | `scripts/check_vt.tcl` |
 | Scan shift | every chain | 16 chains shift their pattern back on the final netlist (longest 995 flops) | `scripts/scan_shift.py` |
 | Reset | no unknown control output after reset | 9 control outputs known for 1,000 cycles after both resets | `scripts/reset_x.py` |
-| Port-register clock arrival | within 30 ps of the mean at SS and FF | clk_mc worst 47.4 ps at SS and 35.2 at FF (missed); hclk 36.0 ps at SS (missed), 14.0 at FF | `scripts/clock_report.tcl` on the final database with extracted parasitics |
+| Port-register clock arrival | within 30 ps of the mean at SS and FF | clk_mc worst 47.2 ps at SS and 35.4 at FF (missed); hclk 36.9 ps at SS (missed), 14.4 at FF | `scripts/clock_report.tcl` on the final database with extracted parasitics |
 | Static IR drop | at most 2.4% at full load | VDD 1.27%, VSS 2.00% | signoff ir check |
-| Idle and quarter-load power | at most 15% and 40% of full load | 8.7% and 41.5% on the second ECO round's final netlist (quarter load missed; not run on the third round's) | `make check-power-ratios` on the final netlist |
+| Idle and quarter-load power | at most 15% and 40% of full load | 8.8% and 41.5% (quarter load missed); 8.7% and 41.5% on the third round's | `make check-power-ratios` on the final netlist |
 | Routing | no overflow, DRC and LVS clean | zero overflow, no router violation, DRC deck and LVS passed | signoff routing, drc and lvs checks |
 
 ## Open items
 
 Every miss is listed with its figure in `signoff/pending`. The main ones:
 
-- Timing after routing: setup at SS, as above. The worst paths start at the reset
-  synchroniser's last stage; the third round's useful skew moved its clock 88 ps earlier and
-  repair met them on estimates, but routing left -51.5 ps. A further round, or a register
-  copy of the synchronised reset near the bank buffers, is the next step
-  (`runs/seventh-pass-eco-rounds.rst`).
-- The ECO rounds ran by hand; `make eco eco2 eco3` has not run them end to end on a fresh build,
-  and the port-net fix that followed the second and third rounds (whose port nets were renamed
-  back by a script run by hand) has not yet run in a round.
-- Clock tree: clk_mc port skew passes sign-off; the project's own 30 ps target for port
-  registers (finding B2) is missed at 47.4 ps (SS) and 35.2 ps (FF). The useful-skew step
-  checks no slew at the moved pin: it needs a buffer beside the register, fed from the
-  chosen net, in place of the long branch.
-- Electrical: 25 pins over the slew limit at SS, worst setup-repair clones' inputs.
-- Quarter-load power, 41.5% of full load against 40% (second ECO round's netlist). One RTL attempt, letting the walker and
+- Timing after routing: setup at SS, as above. The 29 misses are at the staging macros' write
+  data (behind hold buffers that setup repair, run without buffer removal, cannot take out) and
+  in the lookup's bank buffers; a fifth ECO round made the worst endpoint worse
+  (`runs/seventh-pass-eco4.rst`).
+- The ECO rounds ran by hand; `make eco eco2 eco3 eco4` has not run them end to end on a fresh
+  build. The fourth round ran with the port-net fix, and its final netlist passed the structure
+  check and the scan shift.
+- Clock tree: clk_mc port skew and clock slew pass sign-off; the project's own 30 ps target for
+  port registers (finding B2) is missed at 47.2 ps (SS) and 35.4 ps (FF).
+- Electrical: 5 pins over the slew limit at SS, the inputs of slew-ECO buffers that each took
+  one far load alone; a repeater nearer the driver is the untried fix.
+- Quarter-load power, 41.5% of full load against 40% (fourth ECO round's netlist). One RTL attempt, letting the walker and
   AXI groups sleep through their waits, raised the ratio from 41.2% to 41.8% on development power
   runs at the clock stage and was taken back (`runs/quarter-load-sleep.rst`). The lookup group's
   tree, open for every internal op, holds what remains.
@@ -117,7 +114,7 @@ Every miss is listed with its figure in `signoff/pending`. The main ones:
 | Command | What it does |
 |---|---|
 | `make synth floorplan pdn place` | Yosys synthesis and the OpenROAD stages, each saving its database under `build/tag_engine/` |
-| `make cts global_route route eco eco2 eco3 final gds` | the clock tree, global and detailed routing, three ECO rounds (the first on the routed database with parasitics extracted in a stage of their own, each later one on the round before's routed and extracted result), filler and final views (database, DEF, netlist, SPEF), and the GDS |
+| `make cts global_route route eco eco2 eco3 eco4 final gds` | the clock tree, global and detailed routing, four ECO rounds (the first on the routed database with parasitics extracted in a stage of their own, each later one on the round before's routed and extracted result), filler and final views (database, DEF, netlist, SPEF), and the GDS |
 | `make eco-macro-clock` | the macro-clock ECO on the routed database of the first full pass (moves a macro clock hung below a leaf gate onto its root gate's tree); the clock stage no longer makes such a hang. Its one run stopped with DRT-1231 |
 | `make handoff` | GDS, LEF abstract, timing models at SS, TT and FF, netlist, SPEF and SDC in `build/tag_engine/handoff/` |
 | `make ir` | static IR drop on the floorplan, fed at the bump pads |
