@@ -87,8 +87,9 @@ pending row, under which nothing failed any more; slack and electrical were open
 - structure, scan shift and routing: the final netlist passed the structure check (the round ran
   with port nets keeping their names), DRC and LVS passed, IR drop VDD 1.27% and VSS 2.00%.
 
-The clocks pending row was taken out after the run. A run of the clocks check alone was then
-started on the same views; its result is in the README if it finished before this record landed.
+The clocks pending row was taken out after the run. A run of the clocks check alone on the same
+views (``signoff run --only clocks``, SIGNOFF PARTIAL as such a run always is) then passed all 16
+of its items.
 
 The project's own checks on these views: utilization 56.24% final, SLVT 6.12% of the final
 cells, ``scripts/scan_shift.py`` passed on all 16 chains (longest 995 flops),

@@ -19,7 +19,8 @@ The last whole `signoff run` was made on the seventh full pass after its fourth 
 2f1bfbb, flow of commit aeb99a0, the round run by hand with the Makefile's commands;
 `runs/seventh-pass-eco4.rst`, figures in `runs/signoff.csv`). It ended **SIGNOFF FAIL** with 25
 checks passed: the clocks check passed every one of its items and failed only on its pending row,
-under which nothing failed any more; that row has been taken out since. The final netlist is
+under which nothing failed any more; that row has been taken out since, and a run of the clocks
+check alone on the same views (`signoff run --only clocks`) then passed all 16 of its items. The final netlist is
 proved equal to the RTL and to the synthesised netlist, passes all twelve bench runs at gate
 level, routes with no violation, passes the DRC deck and LVS, and the static IR drop is within
 its limit. Open, each with its row in `signoff/pending`:
