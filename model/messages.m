@@ -275,20 +275,23 @@ end;
 
 -- Replay of the head request, resolved in S3
 procedure replay(e: EntryIndex);
-var p: Page; r: Request;
+var p: Page; r: Request; held: boolean;
 begin
   p := entries[e].page;
   r := entries[e].list[0];
 
   -- The slot is held from the fill until the head replay resolves, so a
   -- page that shares the slot cannot evict the block before one request
-  -- has used it.
+  -- has used it. A replay that finds its summary entry evicted keeps the
+  -- slot while it reads the summary byte again.
+  held := entries[e].owner;
   entries[e].owner := false;
 
   if entries[e].failed then
     answer(p, r, 0, StatusTableError);
     pop(e);
   elsif !summary_cache[p].valid then
+    entries[e].owner := held;
     entries[e].work := WorkMiss;
     entries[e].step := StepSummaryRead;
   elsif !summary_cache[p].block then
@@ -699,6 +702,13 @@ invariant "one entry per page"
     (e1 != e2 & entries[e1].live & entries[e2].live) -> entries[e1].page != entries[e2].page
   end end;
 
+invariant "an owner reading its summary again keeps its block"
+  forall e: EntryIndex do
+    (entries[e].live & entries[e].owner &
+     (entries[e].step = StepSummaryRead | entries[e].step = StepSummaryWait |
+      entries[e].step = StepSummaryFill)) -> slot_holds(entries[e].page)
+  end;
+
 invariant "one owner per slot"
   forall e1: EntryIndex do forall e2: EntryIndex do
     (e1 != e2 & entries[e1].live & entries[e2].live) -> !(entries[e1].owner & entries[e2].owner)
@@ -747,3 +757,6 @@ cover "fold writes with requests waiting"
 
 cover "expand failed"
   exists e: EntryIndex do entries[e].live & entries[e].step = StepAbort end;
+
+cover "summary read again by the slot's owner"
+  exists e: EntryIndex do entries[e].live & entries[e].owner & entries[e].step = StepSummaryWait end;

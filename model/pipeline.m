@@ -410,7 +410,7 @@ begin
 end;
 
 procedure resolve(o: Op);
-var e: EntryIndex; need: boolean; work: Work; fold: boolean; uniform: Tag;
+var e: EntryIndex; need: boolean; work: Work; fold: boolean; uniform: Tag; held: boolean;
     image: SummaryRow; row: BankRow;
 begin
   if o.kind = KindRequest then
@@ -428,11 +428,14 @@ begin
   elsif o.kind = KindReplay then
     e := o.entry;
     entries[e].busy := false;
+    held := entries[e].owner;
     entries[e].owner := false;
     lookup(o, need, work, fold, uniform);
     if need then
       entries[e].work := work;
       if work = WorkMiss then
+        -- an owner keeps the slot while it reads its summary byte again
+        entries[e].owner := held;
         entries[e].step := StepSummaryRead;
       else
         entries[e].step := StepOwn;

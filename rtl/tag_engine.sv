@@ -138,7 +138,7 @@ module tag_engine #(
 
   logic        settings_write;
   logic        config_enable;
-  logic        config_epoch;
+  logic        enable_write;
   logic [26:0] config_l1_base;
   logic [14:0] config_axi_attr;
   logic        status_drained;
@@ -151,6 +151,7 @@ module tag_engine #(
   logic [26:0] settings_l1_base;
   logic [14:0] axi_attr;
   logic        reload_request;
+  logic        settings_hold;
   logic        drained;
   logic        active;
   logic [15:0] errors;
@@ -172,7 +173,7 @@ module tag_engine #(
     .ahb_hrdata     (ahb_hrdata),
     .settings_write (settings_write),
     .config_enable  (config_enable),
-    .config_epoch   (config_epoch),
+    .enable_write   (enable_write),
     .config_l1_base (config_l1_base),
     .config_axi_attr(config_axi_attr),
     .status_drained (status_drained),
@@ -189,7 +190,7 @@ module tag_engine #(
     .hrst           (hrst),
     .settings_write (settings_write),
     .config_enable  (config_enable),
-    .config_epoch   (config_epoch),
+    .enable_write   (enable_write),
     .config_l1_base (config_l1_base),
     .config_axi_attr(config_axi_attr),
     .status_drained (status_drained),
@@ -204,6 +205,7 @@ module tag_engine #(
     .l1_base        (settings_l1_base),
     .axi_attr       (axi_attr),
     .reload_request (reload_request),
+    .settings_hold  (settings_hold),
     .drained        (drained),
     .active         (active),
     .errors         (errors)
@@ -271,6 +273,7 @@ module tag_engine #(
     .settings_enable (settings_enable),
     .settings_l1_base(settings_l1_base),
     .reload_request  (reload_request),
+    .settings_hold   (settings_hold),
     .drained         (drained),
     .active          (active),
     .walker_op_valid (walker_op_valid),

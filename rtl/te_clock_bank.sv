@@ -31,8 +31,10 @@ module te_clock_bank (
   logic stage_read_enable;
   logic config_enable;
 
-  // Every input here is a flip-flop output, so each enable has nearly a full cycle to
-  // reach its gate. Reset and sweep open every group so that each register sees them.
+  // Each wake is its unit's wake register, and for the walker, the AXI manager and the
+  // compaction writer also the valid or request signals of their neighbours ORed in, some of
+  // them through logic; static timing checks each enable at its gate. Reset and sweep open
+  // every group so that each register sees them.
   assign mc_open = rst | sweep;
   assign lookup_enable = mc_open | lookup_wake;
   assign tagblock_enable = mc_open | tagblock_wake;

@@ -20,7 +20,7 @@ module te_config (
   output logic [31:0] ahb_hrdata,
   output logic        settings_write,
   output logic        config_enable,
-  output logic        config_epoch,
+  output logic        enable_write,
   output logic [26:0] config_l1_base,
   output logic [14:0] config_axi_attr,
   input  logic        status_drained,
@@ -58,7 +58,7 @@ module te_config (
   logic        ahb_wake;
   logic        write_commit;
   logic        ctrl_enable;
-  logic        epoch;
+  logic        read_only_write;
   logic [12:0] base_low;
   logic [13:0] base_high;
   logic [3:0]  arcache;
@@ -79,20 +79,23 @@ module te_config (
   assign address_index = ahb_haddr[4:2];
   assign address_mapped = (ahb_haddr[11:5] == 7'd0) & (ahb_haddr[1:0] == 2'd0) & (address_index <= IndexId);
   assign base_write = ahb_hwrite & ((address_index == IndexBaseLow) | (address_index == IndexBaseHigh));
+  assign read_only_write = ahb_hwrite & ((address_index == IndexStatus) | (address_index == IndexErrors)
+                                         | (address_index == IndexId));
 
   // A CTRL write in its data phase counts already, so a base write right behind it is checked
   // against the new enable. The register file is still in reset while hrst is high.
   assign enable_next = hrst_q ? 1'b0 : (write_commit & (data_index == IndexCtrl)) ? ahb_hwdata[0] : ctrl_enable;
   assign base_locked = enable_next | ~status_drained | hrst_q;
-  assign illegal = ~address_mapped | (ahb_hsize != 3'b010) | (base_write & base_locked);
+  assign illegal = ~address_mapped | (ahb_hsize != 3'b010) | (base_write & base_locked) | read_only_write;
 
   // Address phase registers, on the ungated hclk. They need no reset because transfer is
   // held low by hresetn itself, and hresetn rather than hrst qualifies it so that the first
-  // address phase after reset is taken.
+  // address phase after reset is taken. The second ERROR cycle is qualified by hresetn as well,
+  // so that from the first edge at which hresetn is low HRESP is OKAY.
   always_ff @(posedge hclk) begin
     data_valid <= transfer;
     error_first <= transfer & illegal;
-    error_second <= error_first;
+    error_second <= error_first & hresetn;
     ahb_wake <= transfer & ahb_hwrite;
     if (transfer) begin
       data_write <= ahb_hwrite;
@@ -105,13 +108,15 @@ module te_config (
   assign config_wake = ahb_wake | settings_wake;
 
   // Register file, behind hclk_config
+  // Every accepted write starts a settings transfer; a CTRL write of enable 1 also tells the
+  // crossing to stop trusting its copy of drained
   assign write_commit = data_valid & data_write & ~error_first;
-  assign settings_write = write_commit & (data_index != IndexStatus) & (data_index != IndexErrors) & (data_index != IndexId);
+  assign settings_write = write_commit;
+  assign enable_write = write_commit & (data_index == IndexCtrl) & ahb_hwdata[0];
 
   always_ff @(posedge hclk_config) begin
     if (hrst_q) begin
       ctrl_enable <= 1'b0;
-      epoch <= 1'b0;
       base_low <= 13'd0;
       base_high <= 14'd0;
       arcache <= 4'b0011;
@@ -122,7 +127,6 @@ module te_config (
       case (data_index)
         IndexCtrl: begin
           ctrl_enable <= ahb_hwdata[0];
-          epoch <= epoch ^ (ahb_hwdata[0] & ~ctrl_enable);
         end
         IndexBaseLow: begin
           base_low <= ahb_hwdata[31:19];
@@ -143,7 +147,6 @@ module te_config (
   end
 
   assign config_enable = ctrl_enable;
-  assign config_epoch = epoch;
   assign config_l1_base = {base_high, base_low};
   assign config_axi_attr = {qos, prot, awcache, arcache};
 

@@ -18,6 +18,7 @@ module te_request
   input  logic                settings_enable,
   input  logic [26:0]         settings_l1_base,
   output logic                reload_request,
+  output logic                settings_hold,
   output logic                drained,
   output logic                active,
   input  logic                walker_op_valid,
@@ -208,6 +209,8 @@ module te_request
   assign active = state_q == StateRun;
   assign engine_enabled = state_q == StateRun;
   assign flush_request = state_q == StateFlush;
+  // The settings crossing takes nothing while the engine drains or sweeps
+  assign settings_hold = (state_q == StateFlush) | sweeping;
   assign l1_base = l1_base_q;
   assign sweep = sweeping;
 
@@ -512,7 +515,8 @@ module te_request
       r0_request_q.id <= req_id;
       r0_bank_q <= req_addr[11:10];
       r0_answer_q <= port_answer;
-      r0_status_q <= (state_q != StateRun) ? StatusUntagged : StatusRequestError;
+      // an address or request error is decided first, in every state of the engine
+      r0_status_q <= port_error ? StatusRequestError : StatusUntagged;
     end else if (take_sweep) begin
       r0_page_q <= PageBits'(sweep_count_q);
     end else if (take_walker) begin

@@ -5,9 +5,13 @@
 // hresetn (the register defaults). A status transfer starts when the status word changes, after
 // every settings load and after rst_mc_n.
 //
-// rst_mc_n alone returns the clk_mc settings to the defaults and drops a settings transfer in
-// flight, and clk_mc gets the current registers again after it raises reload_request. The status
-// sender restarts after a guard time and sends a fresh status word.
+// clk_mc loads a settings word and acknowledges it in the same step, and never while the request
+// stage drains or sweeps (settings_hold), so a transfer stays in flight, and STATUS.settings in
+// transfer stays 1, until the engine has taken the values.
+// rst_mc_n alone returns the clk_mc settings to the defaults. A transfer in flight stays
+// unacknowledged until the sweep after the reset is over and is loaded then, and clk_mc gets the
+// current registers again after it raises reload_request. The status sender restarts after a
+// guard time and sends a fresh status word.
 // hresetn alone returns the registers and the status view to their reset values, drops a status
 // transfer in flight, and sends the defaults, which the clk_mc side answers with a fresh status
 // word. Both crossings use levels only, so the number of earlier writes does not matter.
@@ -17,7 +21,7 @@ module te_settings_cdc (
   input  logic        hrst,
   input  logic        settings_write,
   input  logic        config_enable,
-  input  logic        config_epoch,
+  input  logic        enable_write,
   input  logic [26:0] config_l1_base,
   input  logic [14:0] config_axi_attr,
   output logic        status_drained,
@@ -32,6 +36,7 @@ module te_settings_cdc (
   output logic [26:0] l1_base,
   output logic [14:0] axi_attr,
   input  logic        reload_request,
+  input  logic        settings_hold,
   input  logic        drained,
   input  logic        active,
   input  logic [15:0] errors
@@ -39,8 +44,9 @@ module te_settings_cdc (
 
   // After rst_mc_n the status sender waits 31 cycles before it launches, so that hclk can finish
   // a load it started before the reset (at most about four hclk and two clk_mc cycles). The
-  // settings sender needs no such wait, because clk_mc loads within three of its cycles and
-  // hresetn keeps the request low for at least one hclk cycle before the next launch.
+  // settings receiver needs no such wait, because the sweep after rst_mc_n holds it for 256
+  // cycles, by which time a request that is still high has a stable word behind it, and hresetn
+  // keeps the request low for at least one hclk cycle before the next launch.
   localparam int StatusGuard = 31;
 
   localparam logic [14:0] AttrDefault = 15'h0033;
@@ -53,7 +59,9 @@ module te_settings_cdc (
   logic        settings_ack_sync;
   logic        reload_sync;
   logic        held_enable;
-  logic        held_epoch;
+  logic [1:0]  held_epoch;
+  logic [1:0]  epoch;
+  logic        enable_written;
   logic [26:0] held_l1_base;
   logic [14:0] held_axi_attr;
   logic        settings_wake_q;
@@ -63,17 +71,16 @@ module te_settings_cdc (
   logic        status_load;
   logic        status_drained_q;
   logic        status_active_q;
-  logic        status_epoch_q;
+  logic [1:0]  status_epoch_q;
   logic [15:0] status_errors_q;
 
   // clk_mc side signals
   logic        settings_req_sync;
   logic        settings_ack;
-  logic        settings_req_last;
   logic        settings_load;
   logic        settings_valid_q;
   logic        enable_q;
-  logic        epoch_q;
+  logic [1:0]  epoch_q;
   logic [26:0] l1_base_q;
   logic [14:0] axi_attr_q;
   logic        reload_pending;
@@ -83,8 +90,8 @@ module te_settings_cdc (
   logic        status_guard_done;
   logic        status_launch;
   logic        status_ack_sync;
-  logic [18:0] status_word;
-  logic [18:0] held_status;
+  logic [19:0] status_word;
+  logic [19:0] held_status;
 
   // Synchronisers into hclk
   te_sync #(
@@ -148,11 +155,28 @@ module te_settings_cdc (
     end
   end
 
+  // Epoch of the drained copy. A CTRL write of enable 1 stops the copy of drained from being
+  // trusted at once (enable_written), and the launch that carries it advances the epoch, which
+  // clk_mc returns in every status word sent after its load. A status word sent before that load
+  // carries an older epoch: it reaches hclk within a few cycles of its launch, while the epoch
+  // comes round again only after four more such launches, each a whole four-phase handshake.
+  always_ff @(posedge hclk_config) begin
+    if (hrst) begin
+      epoch <= 2'd0;
+      enable_written <= 1'b0;
+    end else if (settings_launch) begin
+      epoch <= epoch + 2'(enable_written);
+      enable_written <= enable_write;
+    end else begin
+      enable_written <= enable_written | enable_write;
+    end
+  end
+
   // Held settings have no reset, so a load that clk_mc started before hresetn still sees them
   always_ff @(posedge hclk_config) begin
     if (settings_launch) begin
       held_enable <= config_enable;
-      held_epoch <= config_epoch;
+      held_epoch <= epoch + 2'(enable_written);
       held_l1_base <= config_l1_base;
       held_axi_attr <= config_axi_attr;
     end
@@ -170,24 +194,23 @@ module te_settings_cdc (
   assign settings_wake = settings_wake_q;
   assign status_busy = settings_pending | ~settings_idle;
 
-  // Settings receiver, on clk_mc. A load needs a rising request seen after reset, because a
-  // request that was already high may have been acknowledged before the reset and its word may
-  // be changing. The acknowledge itself resets low, so it never answers a request unseen.
-  assign settings_load = settings_req_sync & ~settings_req_last;
+  // Settings receiver, on clk_mc. The acknowledge rises only with a load, and falls after the
+  // request, so a request is answered only once its word has been taken. No load is made while
+  // the request stage drains or sweeps; the sweep after rst_mc_n also lets a request that was
+  // high across the reset settle before it is loaded.
+  assign settings_load = settings_req_sync & ~settings_ack & ~settings_hold;
 
   always_ff @(posedge clk_mc) begin
     if (rst) begin
       settings_ack <= 1'b0;
-      settings_req_last <= 1'b1;
       settings_valid_q <= 1'b0;
       enable_q <= 1'b0;
-      epoch_q <= 1'b0;
+      epoch_q <= 2'd0;
       l1_base_q <= 27'd0;
       axi_attr_q <= AttrDefault;
       reload_pending <= 1'b0;
     end else begin
-      settings_ack <= settings_req_sync;
-      settings_req_last <= settings_req_sync;
+      settings_ack <= settings_req_sync & (settings_ack | settings_load);
       settings_valid_q <= settings_load;
       if (settings_load) begin
         enable_q <= held_enable;
@@ -245,13 +268,13 @@ module te_settings_cdc (
       status_req_last <= 1'b1;
       status_drained_q <= 1'b0;
       status_active_q <= 1'b0;
-      status_epoch_q <= 1'b0;
+      status_epoch_q <= 2'd0;
       status_errors_q <= 16'd0;
     end else begin
       status_ack <= status_req_sync;
       status_req_last <= status_req_sync;
       if (status_load) begin
-        status_epoch_q <= held_status[18];
+        status_epoch_q <= held_status[19:18];
         status_errors_q <= held_status[17:2];
         status_active_q <= held_status[1];
         status_drained_q <= held_status[0];
@@ -259,8 +282,8 @@ module te_settings_cdc (
     end
   end
 
-  // A status word older than the last enable is not trusted as drained
-  assign status_drained = status_drained_q & (status_epoch_q == config_epoch);
+  // A status word older than the last CTRL write of enable 1 is not trusted as drained
+  assign status_drained = status_drained_q & (status_epoch_q == epoch) & ~enable_written;
   assign status_active = status_active_q;
   assign status_errors = status_errors_q;
 

@@ -1152,7 +1152,8 @@ module te_walker
                 summary_q[e] <= {2'b00, late_value_q};
               end
               if (late_work_q == WorkMiss) begin
-                owns_q[e] <= 1'b0;
+                // The summary entry was evicted before the replay used the block: an owner keeps
+                // the slot, and so its block, while it fetches the summary byte again
                 state_q[e] <= retry_base ? StateSummaryRead : StateLevel1Read;
               end else if (owns_q[e]) begin
                 state_q[e] <= StateEvict;
