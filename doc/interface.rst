@@ -183,10 +183,11 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 While every request is a check that hits in the summary cache, rsp_ready is 1 and at
-least five tracking entries and five merged-request places are free, req_ready stays 1
+least six tracking entries and six merged-request places are free, req_ready stays 1
 and a request is taken every cycle. Sets that hit a uniform page with its own tag do
-the same when they spread over the four banks. A summary hit taken at edge n has
-rsp_valid high from edge n+4 when no earlier response is waiting. Misses, expands and
+the same when they spread over the four banks. For a summary hit taken at edge n, the
+engine raises rsp_valid at edge n+4 when no earlier response is waiting, so the response
+can be taken at edge n+5. Misses, expands and
 folds take DRAM round trips, and their requests are answered later.
 
 req_ready is 0 for a cycle when an internal op (a fill, a replay, a drain or a
@@ -194,8 +195,8 @@ compaction step) takes the slot, while the tracking entries, the merged-request 
 the response FIFO (8 deep) or a write buffer would not have room for the request and
 those ahead of it, and during reset, sweep and reload. A set to a block-backed page
 needs a drain slot, so such sets spread over the four banks run at about four in five
-cycles and sets to one bank at one in two. Any stream of sets to one bank runs at no
-more than four in five cycles.
+cycles, and sets to different rows of one bank at about 0.45 per cycle. Sets to one row
+of a bank merge in its write buffer and can run at one per cycle.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -226,7 +227,8 @@ Where requests meet
    * - one block slot (pages that share PA[17:12])
      - One page's block is held at a time. The other page's request waits for the
        slot, whose block is written back first if it changed. Every set that was
-       answered with status 0 is kept.
+       answered with status 0 is kept. A miss has no fixed bound: pages that share a
+       slot take it in turns, and a turn may serve one request.
      - free between the pages, arrival order within each
    * - a page with a live tracking entry (a miss, expand or fold in progress)
      - The request joins the entry, even if it would hit, and is answered after every
@@ -272,8 +274,8 @@ other.
        bits ignored. One entry per 1 GB region.
      - L1BASE + 8 x PA[45:30] (L1BASE is 512 KB aligned)
    * - Summary
-     - 1 byte per page. Bit 4 block-backed, bits 3:0 uniform tag, bits 7:5 written 0
-       and ignored.
+     - 1 byte per page. Bit 4 block-backed, bits 3:0 uniform tag, written 0 and
+       ignored when bit 4 is set, bits 7:5 written 0 and ignored.
      - B + PA[29:12], where B is the region base (1 MB aligned)
    * - Tag block
      - 128 bytes per page, granule g of the page in bits 4g+3 to 4g, little-endian.
@@ -422,11 +424,12 @@ the new value.
 Settings and status
 ~~~~~~~~~~~~~~~~~~~
 
-CTRL.enable, L1BASE and AXI_ATTR are carried to clk_mc together by a handshake that any
-register write starts. STATUS.settings in transfer is 1 from the write until clk_mc has
+CTRL.enable, L1BASE and AXI_ATTR are carried to clk_mc together by a handshake that every
+accepted register write starts. STATUS.settings in transfer is 1 from the write until clk_mc has
 taken the values. STATUS and ERRORS are copies that clk_mc sends whenever they change
 and after every settings transfer. A write of CTRL.enable = 1 clears the copy of
-STATUS.drained at once, so a base write right after it is refused.
+STATUS.drained at once, so a base write right after it is refused. STATUS.active and
+drained may change after settings in transfer has fallen.
 
 The engine takes a new L1BASE only while it is drained, and takes no settings at all
 while it drains, so a write during a drain takes effect after it. A new AXI_ATTR value
@@ -462,8 +465,9 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset or sweeping. While
 clk_mc logic is in reset or sweeping, req_ready, rsp_valid, the AXI valids, rready and
-bready are 0. While hresetn is asserted, ahb_hreadyout is 1, ahb_hresp is OKAY and
-ahb_hrdata is 0, as AHB-Lite asks, and the manager makes no transfer.
+bready are 0. From the first hclk edge at which hresetn is low, ahb_hreadyout is 1,
+ahb_hresp is OKAY and ahb_hrdata is 0, as AHB-Lite asks, and the manager makes no
+transfer.
 
 rst_mc_n alone
 ~~~~~~~~~~~~~~

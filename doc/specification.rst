@@ -71,7 +71,7 @@ Units
      - AHB-Lite subordinate and registers on hclk, settings and status crossings
    * - Clock and reset
      - ``te_clock_bank``, ``te_clock_gate``, ``te_sync``, ``te_reset_sync``
-     - root clock gates and wake logic, synchronisers
+     - root clock gates and their enables, synchronisers
 
 Every SRAM sits behind its wrapper (``te_sram_*``, with the kit macro as ``u_mem``),
 and every clock gate and synchroniser behind theirs. Each unit module takes its gated
@@ -161,8 +161,8 @@ S3     patch the match vector with the entries retired since and the allocation
 S4     output register of the response FIFO, which drives rsp_valid and rsp\_*
 =====  ===========================================================================
 
-The macro read, the 4-way compare and the way select share S2. A summary hit registered in R0 at edge n has rsp_valid high from edge n+4
-when no earlier response waits in the FIFO.
+The macro read, the 4-way compare and the way select share S2. For a summary hit registered in R0 at edge n, the engine raises rsp_valid at
+edge n+4 when no earlier response waits in the FIFO, so the response can be taken at edge n+5.
 
 Request port and R0 arbitration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -244,15 +244,15 @@ and read in S3, with the same forwarding.
 Throughput
 ~~~~~~~~~~
 
-Checks that hit stream at one per cycle while at least five entries and five pool
+Checks that hit stream at one per cycle while at least six entries and six pool
 places are free. A set counts as a writer of its bank's buffer until S3 shows that it
 writes no bank row, so sets that keep a uniform page's value stream at one per cycle
 (400 such sets take 400 cycles in the bench's order run). A set to a block-backed page
 writes one bank row, and every row needs a drain slot. One drain empties one entry of
 each of the four bank buffers, so such sets spread over the four banks run at about four
-requests in five cycles. Sets that all hit one bank were estimated at one request in two
-cycles. The bench's order run measures 0.449 requests per cycle for 200 sets to
-different rows of bank 0, and the cause of the shortfall has not been traced.
+requests in five cycles. Sets to different rows of one bank run at 0.449 requests per
+cycle (200 such sets to bank 0 in the bench's order run), and sets to one row of a bank
+merge in its write buffer and can run at one per cycle.
 
 Tracking entries
 ----------------
@@ -311,15 +311,22 @@ it.
 Work           Holds the slot
 =============  ==========================================================================
 block miss     from taking it, before the victim's INVAL_SLOT, until its head replay has
-               resolved in S3
+               resolved in S3, through any summary read again after an eviction
 expand         from taking it until FILL_SUM has turned the summary block-backed and its
-               head replay has resolved, or until its own INVAL_SLOT after an error
+               head replay has resolved, through any summary read again after an
+               eviction, or until its own INVAL_SLOT after an error
 fold           from FOLD_CHECK until it drops the block, or until it retires without one
 flush          each dirty slot in turn, from INVAL_SLOT until the rows are staged
 =============  ==========================================================================
 
 A block miss or expand keeps the slot until its head replay has used the block, so two pages
-that share a slot cannot evict each other's block before either has been served. An
+that share a slot cannot evict each other's block before either has been served. Its
+summary entry may still be evicted by another page's FILL_SUM meanwhile (five pages for
+four ways). The head replay then retries as a summary miss, and the owner keeps the slot,
+with its block, while it reads the summary byte again. Entries that wait for the slot do
+no summary fills, so when only pages of the slot share the set (six block-backed pages,
+say) the owner's refill stays once the others have parked, and every turn serves at
+least its head request. An
 expand that gave the slot up before its block write was answered could, on an error,
 invalidate a block that another page had meanwhile filled and changed.
 
@@ -381,7 +388,8 @@ Fold
 ~~~~
 
 A set on a block-backed page whose bank row becomes all equal to the new tag is
-answered normally, and it allocates a fold entry with an empty list. A replayed set that
+answered normally, and it allocates a fold entry with an empty list. A set that leaves
+its granule unchanged starts no fold. A replayed set that
 does the same turns its own entry into the fold before the rest of its list is replayed,
 since a page never has two entries.
 
@@ -523,8 +531,12 @@ arbitration and admission counts. rsp_ready may fall in any cycle.
 Both models check one entry per page, one owner per slot, every answer against a
 sequential run of the same requests, the order of answers within a page, and the cached
 and DRAM copies of every page once it is quiet. The message model also checks that
-DRAM never holds a block-backed summary byte over a block that was not written, and
-proves that from every state all requests can be answered with the walker idle. The
+DRAM never holds a block-backed summary byte over a block that was not written, that an
+owner reading its summary byte again still holds its block, and proves that from every
+state all requests can be answered with the walker idle. That rules out a deadlock but
+not a livelock under a steady schedule: before owners kept the slot through a summary
+read, six block-backed pages on one set with a fixed AXI latency went round without end
+in the bench, while the model passed. The
 pipeline model checks that the pool, the FIFO and the write buffers never overflow, and
 uses Rumur's stuttering deadlock check, because its liveness check ran past the
 five-minute limit (9.5 minutes). It therefore finds an engine that cannot move with work
@@ -533,8 +545,8 @@ left, but not a livelock.
 =============  ===========  ============  =================  ========
 Model          States       Rules fired   Time (4 threads)   Result
 =============  ===========  ============  =================  ========
-messages.m     1,547,854    4,769,591     34 s               no error
-pipeline.m     2,339,788    9,995,244     54 s               no error
+messages.m     1,164,106    3,563,720     21 s               no error
+pipeline.m     1,728,054    7,324,544     34 s               no error
 =============  ===========  ============  =================  ========
 
 Each of these planted faults was seen to fail a check.
@@ -667,11 +679,23 @@ by a second transfer after it. After its own reset each sender starts only once 
 acknowledge reads low, so a transfer cut by a reset on either side is never taken
 half-done.
 
-The clk_mc side applies enable and attributes when it takes a transfer, and takes a new
-L1BASE only while drained. It does not acknowledge a transfer while it drains, so a
-write during a drain takes effect after it. AXI attributes apply to transactions started
-after the transfer and are held for each transaction. Status (drained, active, errors)
-crosses back the same way, sent whenever it changes and after every settings transfer.
+The clk_mc side takes a transfer and raises the acknowledge in one step, so
+STATUS.settings in transfer (the request or acknowledge still high, or a write not yet
+sent) stays 1 until the values are in use. It applies enable and attributes when it
+takes a transfer, and takes a new L1BASE only while drained. It takes nothing while the
+request stage drains or sweeps, so a write during a drain takes effect after it, and the
+drain's write-backs keep the attributes in force when it began. After rst_mc_n the sweep
+also holds a transfer that was in flight across the reset, and it is taken once the
+sweep is over. AXI attributes apply to transactions started after the transfer and are
+held for each transaction. Status (drained, active, errors) crosses back the same way,
+sent whenever it changes and after every settings transfer.
+
+The hclk copy of drained is distrusted from a CTRL write of enable 1 until a status word
+sent after clk_mc has taken that enable arrives. The launch that carries such a write
+advances a 2-bit epoch, which clk_mc returns in each status word, and the copy counts
+only while the two epochs agree and no such write waits to be sent. A status word
+reaches hclk a few cycles after its launch, and the epoch comes round again only after
+four more launches, each a whole handshake, so an old word cannot agree by wrapping.
 
 Each crossing is bounded with set_max_delay of one clk_mc period and has no hold check.
 The held values change only while the request is low and are stable before it rises,
@@ -689,29 +713,32 @@ centre of the clocked logic, and each gate drives a compact subtree for one grou
 ============  ==============================================================
 Group         Contents
 ============  ==============================================================
-lookup        R0 to S4 data, write buffers, summary macros, pseudo-LRU
-tagblock      tb0 to tb3, tbtag, slot flip-flops
-walker        entries, pool, walk macros
-axi           AXI channel registers
-compaction    staging write side
+lookup        R0 to S4 data, write buffers, summary and walk macros,
+              pseudo-LRU, slot flip-flops
+tagblock      tb0 to tb3, tbtag
+walker        entries, pool, the walker's wake
+axi           AXI channel registers, the AXI manager's wake
+compaction    staging write side, the compaction writer's wakes
 stage_read    staging read side
 (ungated)     synchronisers, reset synchroniser, request-stage control
-              (req_ready, engine state, R0 valid and kind), wake logic
+              (req_ready, engine state, R0 valid and kind, lookup and
+              tagblock wakes)
 ============  ==============================================================
 
 Every gate enable is the synchronised reset, or the sweep, or the group's registered
-wake, so a reset reaches every flip-flop. Each unit makes its own wake from flip-flops
-one cycle ahead, and it must be set at every edge at which any of its flip-flops or
-macros could change, counting inputs that a neighbour's registered valid announces for
-the next edge. The lookup wake is set while R0 to S4 hold anything or a response waits
+wake, so a reset reaches every flip-flop. Each unit makes its own wake from a register
+one cycle ahead, ORed with the valid or request signals by which its neighbours announce
+inputs for the next edge, and it must be set at every edge at which any of its
+flip-flops or macros could change. The lookup wake is set while R0 to S4 hold anything or a response waits
 for rsp_ready.
 
 The ungated branch is built to the same insertion delay as the gated subtrees, so
 every register on a port path sits within 30 ps of the mean arrival at SS and FF. An
 enable launched at a leaf (about 300 ps of insertion delay) must reach a gate whose
-clock arrives almost at once, so these paths are timed as gating checks and kept short
-by placing the wake logic beside the gate bank. The reset synchroniser is held in the
-gate bank's fence too. Its second stage hangs at the end of the ungated branch, about
+clock arrives almost at once, so these paths are timed as gating checks. The wake
+registers of the walker, the AXI manager and the compaction writer sit on their units'
+gated clocks and are placed with their units. The floorplan fences only the gate bank
+and the reset synchroniser. Its second stage hangs at the end of the ungated branch, about
 450 ps after the root gates' clocks at SS, and its output opens every gate through
 reset, so it has no time to spare for distance. Placed freely it landed 200 um away and
 the gate enables missed setup by up to 249 ps after the clock stage.
@@ -818,7 +845,7 @@ drawing is not to scale.
           | config (hclk)                                   walk0   walk1    |
    west   |                                                                  |  east
    req_   | request    sum0 | sum1   gate bank    tb0 | tb1     walker       |  axi_
-   rsp_   | stage      (MY) | (R0)   wake logic   (MY)| (R0)    AXI manager  |  (M4, M6)
+   rsp_   | stage      (MY) | (R0)   reset sync   (MY)| (R0)    AXI manager  |  (M4, M6)
    clk_mc | response    way         tracking    ----+----                    |
    (M4,   | FIFO      compare       entries      tb2 | tb3     stg0  stg1    |
     M6)   |                          tbtag       (MY)| (R0)                  |
@@ -833,7 +860,7 @@ merge. The banks of a column, and tbtag above the western column, stand 0.96 um 
 rather than abutting, because the router left M4 spacing faults between the pins near
 one macro's top edge and the next macro's bottom edge. The tracking entries sit between
 the summary pair and the cluster, because their page compare is on the lookup path,
-with the gate bank, wake logic and reset synchroniser in a 12 um fence beside them.
+with the gate bank and the reset synchroniser in a 12 um fence beside them.
 During global placement the rows east of the banks are partly blocked (see the run
 record on routing congestion at placement), so that the lookup and bank-buffer logic
 stays in the central channel and around the cluster rather than crossing the eastern
@@ -848,7 +875,7 @@ u_sum1        fakeram_256x128        16.72x84    R0           lookup
 u_tb0, u_tb2  fakeram7_64x256        33.25x46.8  MY           tagblock
 u_tb1, u_tb3  fakeram7_64x256        33.25x46.8  R0           tagblock
 u_tbtag       fakeram7_64x28         14.63x6     R0 or MY     tagblock
-u_walk0, 1    fakeram7_256x34        8.93x42     R0 or MY     walker
+u_walk0, 1    fakeram7_256x34        8.93x42     R0 or MY     lookup
 u_stg0, 1     fakeregfile_64x64      8.36x28     R0 or MY     compaction, stage_read
 ============  =====================  ==========  ===========  ======================
 
@@ -1096,9 +1123,7 @@ places, and admission keeps the rest for a stalled rsp_ready. The pool's 16 plac
 cover two joined requests for each of 8 entries, and a longer burst to one page waits
 at req_ready. Each write buffer has four entries. A request and the
 four ops ahead of it can all be sets to one bank, so that needs five free entries and
-costs a stream of sets to one bank every fifth slot. A stream of sets that write one
-bank holds about one entry and two writers in flight and settles at one request in two
-cycles, as above.
+costs a stream of sets to one bank every fifth slot.
 
 RTL freeze
 ----------

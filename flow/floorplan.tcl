@@ -165,7 +165,7 @@ set_io_pin_constraint -pin_names [get_ports {ahb_* hresetn}] -region top:[expr {
 set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:*
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
-# Root clock gates, wake logic and the reset synchroniser in a fence at the centre of the clocked logic,
+# Root clock gates and the reset synchroniser in a fence at the centre of the clocked logic,
 # between the macro groups
 set bank_x [expr {$m + ($middle_west + $tb0_x) / 2}]
 set bank_y [expr {$m + $core_height / 2}]

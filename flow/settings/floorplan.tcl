@@ -30,7 +30,7 @@ set halo_y 2.0
 # Taps at most 25 apart in a row keep every cell within 30 of one
 set tap_distance 25
 
-# Root clock gates and wake logic
+# Root clock gates and their enables
 set clock_bank_pattern *u_clock_bank*
 # The synchroniser's output opens the root gates through reset. Its register hangs at the end of the
 # ungated tree, 450 ps after the root gates' clocks, so it sits beside them: placed freely, it landed
