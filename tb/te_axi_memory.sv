@@ -56,6 +56,7 @@ module te_axi_memory
   longint unsigned w_stall_address = '1;
   longint unsigned hold_b_address = '1;
   int unsigned  w_stall_after = 2;
+  bit           write_from_address = 1'b0;
 
   // observations for the bench
   int unsigned  error_transactions = 0;
@@ -83,6 +84,7 @@ module te_axi_memory
     bit [255:0]      data [4];
     bit [31:0]       strobe [4];
     bit              complete;
+    longint          accepted_at;
     longint          perform_at;
   } write_t;
 
@@ -103,6 +105,7 @@ module te_axi_memory
   int               r_current = -1;
   int               b_current = -1;
   dram_image        image;
+  int unsigned      saved_knobs [$];
 
   initial begin
     image = dram();
@@ -208,6 +211,36 @@ module te_axi_memory
     return 1'b1;
   endfunction
 
+  // Every ready and valid high, and every read and write answered a fixed number of cycles after
+  // its address handshake, until restore_timing puts the earlier knobs back
+  function automatic void fix_timing(int unsigned latency);
+    saved_knobs = '{ar_ready_percent, aw_ready_percent, w_ready_percent, r_valid_percent, b_valid_percent,
+                    read_latency_min, read_latency_max, write_latency_min, write_latency_max};
+    ar_ready_percent = 100;
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    r_valid_percent = 100;
+    b_valid_percent = 100;
+    read_latency_min = latency;
+    read_latency_max = latency;
+    write_latency_min = latency;
+    write_latency_max = latency;
+    write_from_address = 1'b1;
+  endfunction
+
+  function automatic void restore_timing();
+    ar_ready_percent = saved_knobs[0];
+    aw_ready_percent = saved_knobs[1];
+    w_ready_percent = saved_knobs[2];
+    r_valid_percent = saved_knobs[3];
+    b_valid_percent = saved_knobs[4];
+    read_latency_min = saved_knobs[5];
+    read_latency_max = saved_knobs[6];
+    write_latency_min = saved_knobs[7];
+    write_latency_max = saved_knobs[8];
+    write_from_address = 1'b0;
+  endfunction
+
   function automatic bit idle();
     return reads.size() == 0 && writes.size() == 0 && responses.size() == 0 && early_data.size() == 0;
   endfunction
@@ -265,6 +298,7 @@ module te_axi_memory
         w.length = awlen;
         w.beats = 0;
         w.complete = 1'b0;
+        w.accepted_at = cycle;
         w.perform_at = 0;
         foreach (w.data[b]) begin
           w.data[b] = '0;
@@ -299,7 +333,10 @@ module te_axi_memory
         end
         if (!writes[i].complete && writes[i].beats == writes[i].length + 1) begin
           writes[i].complete = 1'b1;
-          writes[i].perform_at = cycle + longint'($urandom_range(write_latency_min, write_latency_max));
+          if (write_from_address)
+            writes[i].perform_at = writes[i].accepted_at + longint'(write_latency_min);
+          else
+            writes[i].perform_at = cycle + longint'($urandom_range(write_latency_min, write_latency_max));
         end
       end
 
