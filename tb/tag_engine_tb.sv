@@ -2087,6 +2087,50 @@ module tag_engine_tb;
     end
   endtask
 
+  // Six block-backed pages share one summary set of four ways and one block slot, and a check of
+  // each is offered on consecutive cycles. A steady AXI latency keeps their fills in step, which is
+  // where they can keep evicting each other, so the six answers are timed against a limit.
+  task automatic summary_set_block_pages();
+    localparam int ANSWER_LIMIT = 1500;
+    bit [33:0] page;
+    bit [3:0] tag;
+    int accepted_before;
+    int answered_before;
+    int reads_before;
+    longint started;
+    longint first_taken;
+    longint last_taken;
+    for (int j = 0; j < 6; j++) begin
+      page = page_number(R_A, 'h3c0a5 + j * 'h200);
+      tag = 4'($urandom());
+      poke_block(page, nearly_uniform(tag, 3, other_tag(tag)));
+    end
+    u_memory.fix_timing(10);
+    accepted_before = accepted_total;
+    answered_before = answered_total;
+    reads_before = u_memory.read_requests.size();
+    for (int j = 0; j < 6; j++)
+      check(page_number(R_A, 'h3c0a5 + j * 'h200), 3);
+    started = cycle;
+    first_taken = -1;
+    last_taken = -1;
+    while (answered_total - answered_before < 6) begin
+      @(posedge clk_mc);
+      if (first_taken < 0 && accepted_total - accepted_before >= 1)
+        first_taken = cycle;
+      if (last_taken < 0 && accepted_total - accepted_before == 6)
+        last_taken = cycle;
+      if (cycle - started > ANSWER_LIMIT)
+        fail($sformatf("%s: %0d of six checks to block-backed pages of one summary set unanswered %0d cycles after they were offered (%0d AXI reads at a 10-cycle latency)",
+                       "Interface, Requests and responses, every request taken gets exactly one response",
+                       6 - (answered_total - answered_before), ANSWER_LIMIT, u_memory.read_requests.size() - reads_before));
+    end
+    say($sformatf("six block-backed pages of one summary set: checks taken over %0d cycles, all answered %0d cycles after the first, with %0d AXI reads",
+                  last_taken - first_taken + 1, cycle - first_taken, u_memory.read_requests.size() - reads_before));
+    wait_quiet(16);
+    u_memory.restore_timing();
+  endtask
+
   // misses: joins under reordered reads, a full tracking table, a long miss
   task automatic test_misses();
     bit [33:0] page;
@@ -2098,6 +2142,7 @@ module tag_engine_tb;
     bit found;
     start_engine();
     choose_hit_pages();
+    summary_set_block_pages();
 
     // a miss followed by three requests to its page, reads returned youngest first
     u_memory.youngest_first = 1'b1;
