@@ -2308,6 +2308,173 @@ module tag_engine_tb;
     finish_run("after the miss cases");
   endtask
 
+  // Watches for the settings writes during a drain. While attribute_watch is set, every AXI address
+  // must carry attribute_expected, and while enable_reported is set no response may have status 1.
+  bit          attribute_watch = 1'b0;
+  bit [15:0]   attribute_expected = '0;
+  int unsigned attribute_writes = 0;
+  int unsigned attribute_reads = 0;
+  bit          enable_reported = 1'b0;
+  longint      last_write_response = 0;
+
+  always @(posedge clk_mc) begin
+    if (axi_bvalid && axi_bready)
+      last_write_response = cycle;
+    if (attribute_watch && axi_awvalid
+        && {axi_awqos, axi_awprot, axi_awcache} != {attribute_expected[15:12], attribute_expected[10:4]})
+      fail($sformatf("%s: the write at %h carries cache %h prot %h qos %h, expected %h %h %h",
+                     "Interface, Settings and status, a write during a drain takes effect after it",
+                     axi_awaddr, axi_awcache, axi_awprot, axi_awqos, attribute_expected[7:4],
+                     attribute_expected[10:8], attribute_expected[15:12]));
+    if (attribute_watch && axi_arvalid
+        && {axi_arqos, axi_arprot, axi_arcache} != {attribute_expected[15:12], attribute_expected[10:8], attribute_expected[3:0]})
+      fail($sformatf("%s: the read at %h carries cache %h prot %h qos %h, expected %h %h %h",
+                     "Interface, Settings and status, a write during a drain takes effect after it",
+                     axi_araddr, axi_arcache, axi_arprot, axi_arqos, attribute_expected[3:0],
+                     attribute_expected[10:8], attribute_expected[15:12]));
+    if (axi_awvalid && axi_awready)
+      attribute_writes++;
+    if (axi_arvalid && axi_arready)
+      attribute_reads++;
+    if (enable_reported && rsp_valid && rsp_ready && rsp_status == STATUS_UNTAGGED)
+      fail($sformatf("%s: STATUS showed the CTRL = 1 write taken, then id %0d was answered with status 1 (disabled)",
+                     "Specification, Settings and status crossings, a write during a drain takes effect after it",
+                     rsp_id));
+  end
+
+  // The drain is over once every write has had its response and the 256-cycle sweep after it has run
+  function automatic bit drain_open();
+    return !u_memory.idle() || axi_awvalid || axi_wvalid || cycle - last_write_response < 256;
+  endfunction
+
+  function automatic void expect_drain_over(bit [31:0] status, longint written_at, string what);
+    if (drain_open())
+      fail($sformatf("%s: STATUS reads %h %0d cycles after %s, with %0d writes and %0d write responses open and the last write response %0d cycles ago",
+                     "Interface, Settings and status, settings in transfer is 1 until clk_mc has taken the values",
+                     status, cycle - written_at, what, u_memory.writes.size(), u_memory.responses.size(),
+                     cycle - last_write_response));
+  endfunction
+
+  // Block-backed pages in distinct block slots, each given a few sets
+  task automatic dirty_blocks(bit [33:0] first, int pages, int sets);
+    for (int k = 0; k < pages; k++)
+      poke_block(first + 34'(k), random_block());
+    for (int i = 0; i < sets; i++)
+      set(first + 34'(i % pages), $urandom_range(0, 255), 4'($urandom()));
+    wait_answered();
+  endtask
+
+  // CTRL = 1 written while the flush after CTRL = 0 still runs
+  task automatic enable_during_drain();
+    bit [31:0] status;
+    longint written_at;
+    int polls;
+    choose_hot_pages(200);
+    feeding = 1'b1;
+    cycles(400);
+    stop_feeding();
+    wait_answered();
+    dirty_blocks(page_number(R_C, 'h3d000), 16, 32);
+
+    ahb_write(REG_CTRL, 32'd0);
+    mode = MODE_DISABLED;
+    cycles(60);
+    ahb_write(REG_CTRL, 32'd1);
+    written_at = cycle;
+    if (u_memory.idle())
+      fail("the drain was over 60 cycles after CTRL = 0, so the CTRL = 1 write did not meet it");
+
+    polls = 0;
+    do begin
+      ahb_read(REG_STATUS, status);
+      polls++;
+      if (status[0])
+        fail($sformatf("STATUS reads %h after a CTRL write of enable 1, which clears the copy of drained at once", status));
+      if (cycle - written_at > 6000)
+        fail("STATUS.settings in transfer still reads 1 6000 cycles after the CTRL = 1 write");
+    end while (status[2]);
+    expect_drain_over(status, written_at, "the CTRL = 1 write during a drain");
+    say($sformatf("CTRL = 1 during a drain: settings in transfer for %0d cycles (%0d STATUS reads), %0d cycles after the last write-back response",
+                  cycle - written_at, polls, cycle - last_write_response));
+
+    // the engine has taken enable 1, so checks to tagged pages are answered normally
+    enable_reported = 1'b1;
+    mode = MODE_WINDOW;
+    cycles(40);
+    for (int k = 0; k < 8; k++)
+      check(page_number(R_C, 'h3d000 + k), $urandom_range(0, 255), 10);
+    wait_answered();
+    enable_reported = 1'b0;
+    wait_status(32'h7, 32'h2, 100, "active after the CTRL = 1 write during a drain");
+    mode = MODE_ENABLED;
+  endtask
+
+  // AXI_ATTR written once the engine has taken CTRL = 0, while the drain still has write-backs to start
+  task automatic attributes_during_drain();
+    bit [15:0] changed;
+    bit [31:0] status;
+    longint written_at;
+    int writes_before;
+    int late_writes;
+    int reads_before;
+    string message;
+    changed = 16'hA5C0 | 16'h0300;
+    write_attributes(ATTR_DEFAULT);
+    wait_status(32'h4, 32'h0, 100, "the default attributes taken");
+    wait_quiet(16);
+    dirty_blocks(page_number(R_C, 'h3e000), 24, 72);
+
+    attribute_expected = ATTR_DEFAULT;
+    attribute_watch = 1'b1;
+    writes_before = attribute_writes;
+    ahb_write(REG_CTRL, 32'd0);
+    mode = MODE_DISABLED;
+    wait_status(32'h7, 32'h0, 200, "the disable taken");
+    write_attributes(changed);
+    written_at = cycle;
+    late_writes = attribute_writes;
+
+    do begin
+      ahb_read(REG_STATUS, status);
+      if (!status[2] && !status[0])
+        expect_drain_over(status, written_at, "the AXI_ATTR write during a drain");
+      if (cycle - written_at > 6000)
+        fail("STATUS never showed drained after the AXI_ATTR write during a drain");
+    end while (!status[0]);
+    expect_axi_closed("after a drain with an AXI_ATTR write");
+    drained_watch = 1'b1;
+    late_writes = attribute_writes - late_writes;
+    if (late_writes == 0)
+      fail("no write started after the AXI_ATTR write, so the drain did not meet it");
+    say($sformatf("AXI_ATTR during a drain: %0d writes, %0d of them started after the write, all with the attributes in force at the disable",
+                  attribute_writes - writes_before, late_writes));
+    message = model.verify_exact();
+    if (message != "")
+      fail($sformatf("DRAM check after a drain with an AXI_ATTR write: %s", message));
+
+    // taken after the drain, so the next transactions carry it
+    wait_status(32'h4, 32'h0, 100, "the AXI_ATTR write taken after the drain");
+    attribute_expected = changed;
+    enable_engine();
+    writes_before = attribute_writes;
+    reads_before = attribute_reads;
+    for (int k = 0; k < 2; k++) begin
+      bit [33:0] page;
+      bit [3:0] tag;
+      page = page_number(R_C, 'h3e100 + k);
+      tag = 4'($urandom());
+      poke_uniform(page, tag);
+      set(page, $urandom_range(0, 255), other_tag(tag));
+    end
+    wait_quiet(16);
+    if (attribute_writes == writes_before || attribute_reads == reads_before)
+      fail("two expands after the re-enable made no AXI read or write to judge the new attributes on");
+    say($sformatf("after the re-enable: %0d reads and %0d writes, all with the new attributes",
+                  attribute_reads - reads_before, attribute_writes - writes_before));
+    attribute_watch = 1'b0;
+    settle_attributes();
+  endtask
+
   // pages sharing a block slot: reads overtaking queued write-backs, and sets to a block being evicted
   task automatic test_evict();
     bit [33:0] first;
@@ -2524,6 +2691,14 @@ module tag_engine_tb;
       check_page(first);
       wait_answered();
     end
+
+    // settings writes that meet a drain, with slow write responses
+    u_memory.write_latency_min = 100;
+    u_memory.write_latency_max = 200;
+    enable_during_drain();
+    attributes_during_drain();
+    u_memory.write_latency_min = 20;
+    u_memory.write_latency_max = 120;
 
     hit_phase(64, 16, 0);
     finish_run("after the eviction cases");
