@@ -2389,9 +2389,10 @@ module tag_engine_tb;
       ahb_read(REG_STATUS, status);
       polls++;
       if (status[0])
-        fail($sformatf("STATUS reads %h after a CTRL write of enable 1, which clears the copy of drained at once", status));
+        fail($sformatf("Interface, Settings and status, a write of CTRL.enable = 1 clears the copy of STATUS.drained at once: STATUS reads %h after it",
+                       status));
       if (cycle - written_at > 6000)
-        fail("STATUS.settings in transfer still reads 1 6000 cycles after the CTRL = 1 write");
+        fail("Specification, Settings and status crossings, a write during a drain takes effect after it: STATUS.settings in transfer still reads 1 6000 cycles after the CTRL = 1 write");
     end while (status[2]);
     expect_drain_over(status, written_at, "the CTRL = 1 write during a drain");
     say($sformatf("CTRL = 1 during a drain: settings in transfer for %0d cycles (%0d STATUS reads), %0d cycles after the last write-back response",
@@ -2439,7 +2440,7 @@ module tag_engine_tb;
       if (!status[2] && !status[0])
         expect_drain_over(status, written_at, "the AXI_ATTR write during a drain");
       if (cycle - written_at > 6000)
-        fail("STATUS never showed drained after the AXI_ATTR write during a drain");
+        fail("STATUS did not show drained within 6000 cycles of the AXI_ATTR write during a drain");
     end while (!status[0]);
     expect_axi_closed("after a drain with an AXI_ATTR write");
     drained_watch = 1'b1;
