@@ -2722,6 +2722,113 @@ module tag_engine_tb;
     first_accept_after_reset = -1;
   endtask
 
+  // Writes to STATUS, ERRORS and ID get the two-cycle ERROR response and change nothing
+  // (Interface, Access rules). A STATUS read right behind each write shows that no settings
+  // transfer started.
+  task automatic read_only_writes();
+    bit [11:0] targets [3] = '{REG_STATUS, REG_ERRORS, REG_ID};
+    int write_index [3];
+    int read_index [3];
+    bit [31:0] data;
+    bit error;
+    string seen;
+    wait_status(32'h7, 32'h1, 200, "drained with no settings in transfer");
+    foreach (targets[k]) begin
+      write_index[k] = ahb_post(1'b1, targets[k], 32'hffff_ffff);
+      read_index[k] = ahb_post(1'b0, REG_STATUS, 32'd0);
+    end
+    seen = "";
+    foreach (targets[k]) begin
+      ahb_wait(write_index[k], data, error);
+      if (!error)
+        fail($sformatf("write of ffffffff to read-only register %h: OKAY response, expected ERROR", targets[k]));
+      ahb_wait(read_index[k], data, error);
+      if (error || data != 32'h1)
+        fail($sformatf("STATUS reads %h right after a write to %h, expected 00000001 (drained, no settings in transfer)",
+                       data, targets[k]));
+      seen = {seen, $sformatf(" %h ERROR, STATUS %h;", targets[k], data)};
+    end
+    ahb_expect(REG_STATUS, 32'h1, "STATUS after writes to the read-only registers");
+    ahb_expect(REG_ERRORS, 32'd0, "ERRORS after a write to it");
+    ahb_expect(REG_ID, 32'h5445_0001, "ID after a write to it");
+    say({"writes of ffffffff to read-only registers:", seen, " ERRORS 0 and ID 54450001 read back"});
+  endtask
+
+  // A disabled engine answers address and request errors with status 2, tag 0 and match 0
+  // (Interface, Requests and responses and Disabled engine). The model expects the same.
+  task automatic disabled_request_errors();
+    bit [47:0] address [4];
+    bit [1:0] op [4] = '{2'd2, 2'd3, OP_CHECK, OP_SET};
+    answer_t seen [$];
+    string line;
+    for (int k = 0; k < 4; k++) begin
+      address[k] = address_of(page_number(R_A, 'h180), 16 * k);
+      address[k][47:46] = (k < 2) ? 2'd0 : 2'(k - 1);
+      send(op[k], address[k], 4'($urandom()));
+    end
+    while (requests.size() > 0 || staged || req_valid || in_flight > 0) begin
+      @(posedge clk_mc);
+      if (rsp_valid && rsp_ready)
+        seen.push_back('{status: rsp_status, tag: rsp_tag, match: rsp_match});
+    end
+    if (seen.size() != 4)
+      fail($sformatf("%0d responses to 4 request errors on a disabled engine", seen.size()));
+    line = "request errors on a disabled engine answered";
+    foreach (seen[k]) begin
+      if (seen[k] != answer_t'{status: STATUS_REQUEST_ERROR, tag: 4'd0, match: 1'b0})
+        fail($sformatf("request error on a disabled engine answered with status %0d tag %h match %0d, expected 2 0 0",
+                       seen[k].status, seen[k].tag, seen[k].match));
+      line = {line, $sformatf(" (%0d %h %0d)", seen[k].status, seen[k].tag, seen[k].match)};
+    end
+    say(line);
+  endtask
+
+  // A write of CTRL.enable = 1 clears the copy of STATUS.drained at once (Interface, Settings and
+  // status), also when an earlier enable and disable went just before it. A base write right
+  // behind a disable that follows such writes is refused until the engine has drained again, and
+  // is taken once it has.
+  task automatic enable_clears_drained();
+    bit [31:0] base_low;
+    bit [31:0] data [5];
+    bit error [5];
+    int index [5];
+    base_low = {model.level1_base[31:19], 19'd0};
+    wait_status(32'h7, 32'h1, 200, "drained with no settings in transfer");
+    index[0] = ahb_post(1'b1, REG_CTRL, 32'd1);
+    index[1] = ahb_post(1'b1, REG_CTRL, 32'd0);
+    index[2] = ahb_post(1'b1, REG_CTRL, 32'd1);
+    index[3] = ahb_post(1'b0, REG_STATUS, 32'd0);
+    index[4] = ahb_post(1'b1, REG_CTRL, 32'd0);
+    foreach (index[k])
+      ahb_wait(index[k], data[k], error[k]);
+    if (error[0] || error[1] || error[2] || error[3] || error[4])
+      fail("a CTRL write or STATUS read got ERROR");
+    if (data[3][0])
+      fail($sformatf("STATUS reads %h right after CTRL writes of 1, 0 and 1: drained still 1", data[3]));
+    say($sformatf("STATUS right after CTRL writes of 1, 0 and 1 reads %h", data[3]));
+    wait_status(32'h7, 32'h1, 2000, "drained after CTRL writes of 1, 0, 1 and 0");
+
+    index[0] = ahb_post(1'b1, REG_CTRL, 32'd1);
+    index[1] = ahb_post(1'b1, REG_CTRL, 32'd0);
+    index[2] = ahb_post(1'b1, REG_CTRL, 32'd1);
+    index[3] = ahb_post(1'b1, REG_CTRL, 32'd0);
+    index[4] = ahb_post(1'b1, REG_L1BASE_LO, base_low ^ 32'h8000_0000);
+    foreach (index[k])
+      ahb_wait(index[k], data[k], error[k]);
+    if (error[0] || error[1] || error[2] || error[3])
+      fail("a CTRL write got ERROR");
+    if (!error[4])
+      fail("L1BASE_LO write right after CTRL writes of 1, 0, 1 and 0: OKAY response, expected ERROR before a drain");
+    ahb_expect(REG_L1BASE_LO, base_low, "L1BASE_LO after a write refused behind a disable");
+
+    // once drained again the same write is taken
+    wait_status(32'h7, 32'h1, 2000, "drained after CTRL writes of 1, 0, 1 and 0");
+    ahb_write(REG_L1BASE_LO, base_low ^ 32'h8000_0000);
+    ahb_expect(REG_L1BASE_LO, base_low ^ 32'h8000_0000, "L1BASE_LO written once drained");
+    ahb_write(REG_L1BASE_LO, base_low);
+    say("L1BASE_LO write right after CTRL writes of 1, 0, 1 and 0 got ERROR, and was taken once drained");
+  endtask
+
   // table errors, request errors, register errors, attribute holding and a table change
   task automatic test_errors();
     bit [33:0] level1_error_page;
@@ -2746,6 +2853,7 @@ module tag_engine_tb;
     longint unsigned address;
     int waited;
 
+    read_only_writes();
     build_table_x();
     configure(TABLE_X, random_attributes());
     settle_attributes();
@@ -2754,6 +2862,7 @@ module tag_engine_tb;
 
     // a disabled, drained engine answers everything as disabled
     expect_disabled_answers(12);
+    disabled_request_errors();
 
     level1_error_page = page_number(R_ERROR, 'h100);
     address = TABLE_X + 8 * longint'(R_ERROR);
@@ -2925,6 +3034,7 @@ module tag_engine_tb;
     wait_answered();
     disable_and_verify("before the table change");
     expect_disabled_answers(8);
+    enable_clears_drained();
 
     image.clear_allowed();
     image.allow_table(TABLE_Y);

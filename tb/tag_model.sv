@@ -423,11 +423,9 @@ package tag_model_pkg;
       e.window_set = 1'b0;
       e.page = page_of(address);
       e.seq = 0;
-      if (address[47:46] != 2'b00 || op > OP_SET) begin
-        // the order of error and disabled answers is not specified
-        e.allow_disabled = (mode != MODE_ENABLED);
+      // Status 2 is decided first, in every state of the engine (Interface, Requests and responses)
+      if (address[47:46] != 2'b00 || op > OP_SET)
         return e;
-      end
       if (mode == MODE_DISABLED) begin
         e.normal = '{status: STATUS_UNTAGGED, tag: 4'd0, match: 1'b1};
         return e;
