@@ -1366,6 +1366,104 @@ module tag_engine_tb;
                      first_accept_after_reset, mc_ready_rise));
   endtask
 
+  // An AXI_ATTR write while rst_mc_n is held stays in transfer until the engine has taken it
+  // after the sweep (Interface, rst_mc_n alone). STATUS is read back to back from the write until
+  // well after req_ready rises, and the first read and write after the reset carry the new value.
+  task automatic settings_write_in_mc_reset();
+    bit [15:0] value;
+    bit [33:0] page;
+    bit [3:0] tag;
+    bit [10:0] read_attributes;
+    bit [10:0] write_attributes_seen;
+    int first;
+    int last;
+    int busy_reads;
+    int busy_in_reset;
+    longint released_at;
+    longint first_clear;
+    int waited;
+    string message;
+    wait_quiet(64);
+    assert_mc_reset();
+    while (mc_reset_edges < 4)
+      @(posedge clk_mc);
+    do
+      value = random_attributes();
+    while (value == attributes_allowed[0]);
+    write_attributes(value);
+    settle_attributes();
+
+    // back-to-back STATUS reads across the release and the sweep
+    first = ahb_post(1'b0, REG_STATUS, 32'd0);
+    last = first;
+    repeat (139)
+      last = ahb_post(1'b0, REG_STATUS, 32'd0);
+    released_at = -1;
+    fork
+      begin
+        cycles(20);
+        release_mc_reset();
+        released_at = cycle;
+      end
+    join_none
+    busy_reads = 0;
+    busy_in_reset = 0;
+    first_clear = -1;
+    while (ahb_done <= last) begin
+      @(negedge hclk);
+      if (d_valid && ahb_hready && d_index >= first && d_index <= last) begin
+        if (ahb_hrdata[2]) begin
+          busy_reads++;
+          if (!rst_mc_n)
+            busy_in_reset++;
+        end else if (!rst_mc_n)
+          fail($sformatf("STATUS reads %h while rst_mc_n is held after an AXI_ATTR write: settings in transfer fell",
+                         ahb_hrdata));
+        else if (mc_sweep)
+          fail($sformatf("STATUS reads %h %0d clk_mc cycles after rst_mc_n was released, before req_ready rose: %s",
+                         ahb_hrdata, mc_release_edges, "settings in transfer fell before the engine took AXI_ATTR"));
+        else if (first_clear < 0)
+          first_clear = cycle - released_at;
+      end
+    end
+    if (first_clear < 0)
+      wait_status(32'h4, 32'h0, 100, "settings in transfer clear after the reload");
+    wait_ready("a clk_mc reset with a settings write");
+    message = model.resync_after_reset();
+    if (message != "")
+      fail($sformatf("DRAM after a quiet clk_mc reset: %s", message));
+
+    // the first read and the first write after the reset carry the new attributes
+    page = page_number(R_C, 'h11800);
+    tag = 4'($urandom());
+    poke_uniform(page, tag);
+    check(page, 0);
+    set(page, 1, other_tag(tag));
+    waited = 0;
+    while (!axi_arvalid) begin
+      @(posedge clk_mc);
+      if (++waited > 2000)
+        fail("no AXI read after the clk_mc reset");
+    end
+    read_attributes = {axi_arqos, axi_arprot, axi_arcache};
+    while (!axi_awvalid) begin
+      @(posedge clk_mc);
+      if (++waited > 6000)
+        fail("no AXI write after the clk_mc reset");
+    end
+    write_attributes_seen = {axi_awqos, axi_awprot, axi_awcache};
+    if (read_attributes != {value[15:12], value[10:8], value[3:0]}
+        || write_attributes_seen != {value[15:12], value[10:8], value[7:4]})
+      fail($sformatf("AXI_ATTR %h written in a clk_mc reset: first read qos %h prot %h cache %h, first write %h %h %h",
+                     value, read_attributes[10:7], read_attributes[6:4], read_attributes[3:0],
+                     write_attributes_seen[10:7], write_attributes_seen[6:4], write_attributes_seen[3:0]));
+    wait_answered();
+    say($sformatf("AXI_ATTR %h written in a clk_mc reset: settings in transfer 1 in %0d reads (%0d in reset), %s",
+                  value, busy_reads, busy_in_reset,
+                  $sformatf("first 0 at cycle %0d after the release, req_ready rose at %0d; arcache %h awcache %h",
+                            first_clear, mc_ready_rise - released_at, read_attributes[3:0], write_attributes_seen[3:0])));
+  endtask
+
   task automatic test_reset_mc();
     bit [33:0] page;
     bit [3:0] old_tag;
@@ -1459,6 +1557,7 @@ module tag_engine_tb;
     cycles(1000);
     stop_feeding();
     wait_answered();
+    settings_write_in_mc_reset();
     hit_phase(64, 16, 0);
     finish_run("after the clk_mc resets");
   endtask
