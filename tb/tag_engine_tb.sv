@@ -272,7 +272,8 @@ module tag_engine_tb;
     .htrans    (ahb_htrans),
     .hready    (ahb_hready),
     .hreadyout (ahb_hreadyout),
-    .hresp     (ahb_hresp)
+    .hresp     (ahb_hresp),
+    .hrdata    (ahb_hrdata)
   );
 
   // ---------------------------------------------------------------------------
@@ -1562,8 +1563,35 @@ module tag_engine_tb;
     finish_run("after the clk_mc resets");
   endtask
 
+  // hresetn falls in the first cycle of the ERROR response to a read of an unmapped offset. From
+  // the next hclk edge on the subordinate rests with OKAY, hreadyout 1 and hrdata 0 (Interface,
+  // Resets). The read is abandoned, so the manager's count of finished transfers skips it.
+  task automatic reset_in_error_response();
+    int waited;
+    waited = 0;
+    void'(ahb_post(1'b0, 12'h400, 32'd0));
+    do begin
+      @(posedge hclk);
+      #(hclk_period * 0.3);
+      if (++waited > 20)
+        fail("the read of 400 got no ERROR response");
+    end while (ahb_hreadyout);
+    if (!ahb_hresp)
+      fail("the read of 400 has hreadyout low without hresp");
+    hresetn = 1'b0;
+    for (int i = 1; i <= 6; i++) begin
+      @(posedge hclk);
+      #(hclk_period * 0.3);
+      if (ahb_hresp || !ahb_hreadyout || ahb_hrdata != 32'd0)
+        fail($sformatf("hreadyout %b hresp %b hrdata %h after hclk edge %0d of hresetn asserted in an ERROR response",
+                       ahb_hreadyout, ahb_hresp, ahb_hrdata, i));
+    end
+    ahb_done = ahb_started;
+    say("hresetn in the first ERROR cycle of a read of 400: hreadyout 1, hresp OKAY, hrdata 0 after each of 6 edges");
+  endtask
+
   // hresetn alone in mid-traffic
-  task automatic ahb_reset_mid_traffic(int settings_writes);
+  task automatic ahb_reset_mid_traffic(int settings_writes, bit in_error_response = 1'b0);
     bit [15:0] first_value;
     bit [15:0] second_value;
     bit [31:0] data;
@@ -1585,8 +1613,12 @@ module tag_engine_tb;
     feed_checks_only = 1'b1;
     feeding = 1'b1;
     wait_ahb_idle();
-    #(hclk_period * (0.1 + 0.8 * $urandom_range(0, 99) / 100.0));
-    hresetn = 1'b0;
+    if (in_error_response)
+      reset_in_error_response();
+    else begin
+      #(hclk_period * (0.1 + 0.8 * $urandom_range(0, 99) / 100.0));
+      hresetn = 1'b0;
+    end
     note_attributes(ATTR_DEFAULT);
     repeat (6) @(posedge hclk);
 
@@ -1643,7 +1675,7 @@ module tag_engine_tb;
     choose_hot_pages(400);
     choose_hit_pages();
     ahb_reset_mid_traffic(3);
-    ahb_reset_mid_traffic(4);
+    ahb_reset_mid_traffic(4, 1'b1);
     feeding = 1'b1;
     cycles(800);
     stop_feeding();

@@ -2,14 +2,15 @@
 `timescale 1ns/1ps
 
 module te_ahb_checker (
-  input logic       hclk,
-  input logic       hresetn,
-  input logic       checks_on,
-  input logic       hsel,
-  input logic [1:0] htrans,
-  input logic       hready,
-  input logic       hreadyout,
-  input logic       hresp
+  input logic        hclk,
+  input logic        hresetn,
+  input logic        checks_on,
+  input logic        hsel,
+  input logic [1:0]  htrans,
+  input logic        hready,
+  input logic        hreadyout,
+  input logic        hresp,
+  input logic [31:0] hrdata
 );
 
   bit          data_phase = 1'b0;
@@ -27,8 +28,9 @@ module te_ahb_checker (
     else
       reset_edges <= 0;
 
-    if (checks_on && reset_edges >= 2 && hresp)
-      fail("ERROR response during reset");
+    // From the first edge that samples hresetn low, the subordinate rests (Interface, Resets)
+    if (checks_on && reset_edges >= 1 && (hresp || !hreadyout || hrdata != 32'd0))
+      fail($sformatf("hreadyout %b hresp %b hrdata %h while hresetn is asserted", hreadyout, hresp, hrdata));
 
     if (!hresetn || !checks_on) begin
       live <= checks_on && reset_edges >= 2;
