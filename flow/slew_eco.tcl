@@ -8,7 +8,8 @@
 # 359 ps). The resizer's repair_design in the same round found 5 slew violations and left them,
 # since it judges slew on its own wire estimate for the nets it works on, not on the extraction.
 # Here the slew is the timer's, on the parasitics read before the call. A group of loads far from
-# its driver gets its buffer halfway to the driver (see below).
+# its driver gets its buffer halfway to the driver, or beside the driver when it holds every load
+# of the net (see below).
 
 # Pins of one net, split in two along their longer side until each group spans no more than the
 # reach, in um
@@ -68,9 +69,19 @@ proc signal_slew_eco {limit} {
             set y [expr {int($y / [llength $group])}]
             # A group far from the driver gets its buffer halfway, so that the wire before the buffer
             # and the wire after it are each about half the way: the buffer's input, at the far end
-            # of the old wire, would see about the slew that its loads saw
+            # of the old wire, would see about the slew that its loads saw. A group that holds every
+            # load of the net and stands more than the reach away gets its buffer beside the driver,
+            # so that the buffer drives the whole wire. The eighth pass's second round placed a
+            # single far load's buffer among its loads, 31 um from a NAND2 whose routed wire then
+            # held 42.9 fF, and the buffer's input saw 619 ps.
             lassign [[$net getFirstOutput] getAvgXY] ok dx dy
-            if {abs($x - $dx) + abs($y - $dy) > 2 * $::slew_eco_reach * [$block getDbUnitsPerMicron]} {
+            set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+            set dbu [$block getDbUnitsPerMicron]
+            set loads [expr {[llength [$net getITerms]] - 1}]
+            if {[llength $group] == $loads && $distance > $::slew_eco_reach * $dbu} {
+                set x [expr {$dx + ($x - $dx) / 8}]
+                set y [expr {$dy + ($y - $dy) / 8}]
+            } elseif {$distance > 2 * $::slew_eco_reach * $dbu} {
                 set x [expr {($x + $dx) / 2}]
                 set y [expr {($y + $dy) / 2}]
             }
