@@ -795,13 +795,15 @@ leaves of their own, so that the hanging starts from fewer late feeds. The ECO s
 routes globally from the routed block's own guides, incrementally, so that only the nets
 it changed get new guides and lose their wires.
 
-The ECO stage runs in four rounds (``make eco eco2 eco3 eco4``): the first on the routed block,
+The ECO stage runs in three rounds (``make eco eco2 eco3``, and a fourth, ``make eco4``, where a
+pass needs it): the first on the routed block,
 each later one on the round before's routed and extracted result, since a round's own
 routing moves timing (on the seventh pass the first took one AXI read-data input net from
 19.2 to 47.1 fF). Each round first gives a buffer of its own to every load pin whose slew on
 the extraction is 305 ps or more at SS or FF (``flow/slew_eco.tcl``; the kit's limit is
 320 ps): one buffer per group of such loads within 20 um, halfway to the driver where the
-group stands more than 40 um from it. The resizer's own slew repair judges a net on its own
+group stands more than 40 um from it, and beside the driver where the group holds every load
+of its net and stands more than 20 um from it, so that the buffer drives the routed wire. The resizer's own slew repair judges a net on its own
 wire estimate, and on the seventh pass it left the far loads of long routed nets over the
 limit (359 ps at a BUFx16f's far loads, 17.8 ps at its output). Each round also gives useful skew to a late register, without a gate
 above it, that starts at least 5 of the worst setup misses: its clock pin moves to a tree

@@ -227,6 +227,16 @@ ideal clocks before the tree. Area is standard-cell area by Liberty, without mac
      - 0 router violations; signoff drc passed
      - 92 instances added
      - 22,634 (56.24%) final
+   * - :doc:`eighth-pass`
+     - 18c688f
+     - eighth full pass on the mended RTL: three ECO rounds, final views and a whole sign-off run
+     - -41.2 (sign-off); -94.3 routed before the ECO rounds, -228.6 after the second
+     - -0.19, same run
+     - functional hold met at every corner; shift mode -57.3 ps at SS on 5 scan inputs
+     - 0 at the global-route stage
+     - 0 router violations; signoff drc passed
+     - 485, 73 and 26 instances added by the rounds
+     - 22,504 (56.10%) final
    * - :doc:`quarter-load-sleep`
      - a26d646 (taken back in 18b51a2)
      - clock tree; development power runs on the clock-stage databases
