@@ -105,7 +105,7 @@ on the scan inputs, reported met. The port-skew misses are AXI write-data regist
 73 ps after the mean at SS, where the leaf clock ECO found no buffer left to take out.
 
 The pending rows were then brought up to date (the electrical row taken out, a clocks row
-added), and ``signoff run --only clocks,electrical`` on the same views gave CE_RESULT.
+added), and ``signoff run --only clocks,electrical`` on the same views gave electrical PASS (13 of 13 items) and clocks OPEN under its new row (14 of 16).
 
 Project checks
 --------------

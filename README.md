@@ -24,7 +24,7 @@ its third ECO round (`runs/eighth-pass.rst`, figures in `runs/signoff.csv`). It 
 **SIGNOFF FAIL** with 25 checks passed: slack was open; clocks failed on
 the port skew, which had no pending row yet; electrical failed only on its pending row, under
 which nothing failed any more. The clocks row has been added and the electrical row taken out
-since, and a run of those two checks alone on the same views then gave CE_RESULT. The final netlist is proved equal to the synthesised netlist, matches the RTL
+since, and a run of those two checks alone on the same views then gave electrical PASS (13 of 13 items) and clocks OPEN under its new row (14 of 16). The final netlist is proved equal to the synthesised netlist, matches the RTL
 (8 of 48,714 compare points rest on random cycles), passes all twelve bench runs at gate level
 with the new cases, routes with no violation, passes the DRC deck and LVS, and the static IR
 drop is within its limit. Open, each with its row in `signoff/pending`:
