@@ -718,8 +718,8 @@ lookup        R0 to S4 data, write buffers, summary and walk macros,
 tagblock      tb0 to tb3, tbtag
 walker        entries, pool, the walker's wake
 axi           AXI channel registers, the AXI manager's wake
-compaction    staging write side, the compaction writer's wakes
-stage_read    staging read side
+compaction    staging write side, the compaction writer's wake
+stage_read    staging read side and its wake register
 (ungated)     synchronisers, reset synchroniser, request-stage control
               (req_ready, engine state, R0 valid and kind, lookup and
               tagblock wakes)
