@@ -212,7 +212,7 @@ SIGNOFF_OUT ?= build/signoff
 
 # What CI runs: the function checks, the flow through placement with its checks, and early sign-off.
 # A failed flow stage stops the stages after it; every other part runs whatever failed before.
-CI_PARTS := signoff-function synth floorplan pdn check-power-sources-fails place check-floorplan check-floorplan-fails signoff-early
+CI_PARTS := signoff-function bench-entries24 synth floorplan pdn check-power-sources-fails place check-floorplan check-floorplan-fails signoff-early
 ci:
 	@passed=0; failed=0; for part in $(CI_PARTS); do \
 		echo "=== make $$part"; start=$$(date +%s); \
@@ -246,7 +246,7 @@ signoff-full: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v
 
 # Everything from a clean checkout to GDS, the command's checks and the project's own. Each part runs
 # even when an earlier one fails, and the target fails if any did.
-SIGNOFF_PARTS ?= signoff-full check-clocks check-floorplan check-utilization check-vt check-scan check-reset-x check-power-ratios
+SIGNOFF_PARTS ?= signoff-full bench-entries24 check-clocks check-floorplan check-utilization check-vt check-scan check-reset-x check-power-ratios
 signoff:
 	@$(MAKE) --no-print-directory gds
 	@failed=""; for part in $(SIGNOFF_PARTS); do \

@@ -291,9 +291,15 @@ head and the entry takes on that work itself.
 An entry retires only when its list is empty (its last replay has resolved in S3), it
 owns no slot and it has no AXI transaction outstanding.
 
-Summary replacement may evict a page's summary entry at any time, also while the page
-has a live entry. FILL_SUM is a read-modify-write of the set whether or not the page's
-way is present.
+Summary replacement may evict a page's summary entry while the page has a live entry.
+FILL_SUM is a read-modify-write of the set whether or not the page's way is present, and
+it is the only op that installs a summary entry.
+
+One FILL_SUM is outstanding at a time. The entry granted it holds the summary fills until
+R0 takes its next replay, or until it retires, and the walker's other ops go on meanwhile.
+No summary entry is replaced between a FILL_SUM and the replay that needs it, so that
+replay finds its page. Waiting fills are granted in a round-robin order of their own, ahead
+of other ops whenever no fill is held, so each waits for at most MISS_ENTRIES - 1 others.
 
 Since replays of one entry go one at a time through R0 to S3, a page that keeps
 receiving requests faster than that keeps its entry live and is served at the replay
@@ -321,12 +327,11 @@ flush          each dirty slot in turn, from INVAL_SLOT until the rows are stage
 
 A block miss or expand keeps the slot until its head replay has used the block, so two pages
 that share a slot cannot evict each other's block before either has been served. Its
-summary entry may still be evicted by another page's FILL_SUM meanwhile (five pages for
-four ways). The head replay then retries as a summary miss, and the owner keeps the slot,
-with its block, while it reads the summary byte again. Entries that wait for the slot do
-no summary fills, so when only pages of the slot share the set (six block-backed pages,
-say) the owner's refill stays once the others have parked, and every turn serves at
-least its head request. An
+summary entry may still be evicted by another page's FILL_SUM while it reads the block.
+The head replay then retries as a summary miss, and the owner keeps the slot, with its
+block, while it reads the summary byte again. Its FILL_SUM then holds the summary fills
+until that replay is taken, so the replay finds both the summary entry and the block, and
+every turn serves at least its head request, however many pages share the set. An
 expand that gave the slot up before its block write was answered could, on an error,
 invalidate a block that another page had meanwhile filled and changed.
 
@@ -522,8 +527,10 @@ requests and two tracking entries.
 The message model follows the walker, both caches, DRAM and the AXI queue, and each
 pipeline op resolves in one step, as it does in S3. The queue answers every transaction
 on its own, so reads pass writes and writes of different IDs pass each other, and any
-read or write of an entry may get SLVERR. A summary entry may be evicted at any time. A
-response that no entry waits for is an error. The pipeline model follows R0 to S4 one
+read or write of an entry may get SLVERR. One summary fill is held at a time, from
+FILL_SUM (or the flip of an expand or fold) until its entry's next replay or retirement. A
+summary entry may be evicted at any time except while an entry of its page holds the fill.
+A response that no entry waits for is an error. The pipeline model follows R0 to S4 one
 clock edge at a time, with the entries, a pool of two places, a response FIFO of two,
 the summary and bank write buffers with merge, drain and forwarding, and the R0
 arbitration and admission counts. rsp_ready may fall in any cycle.
@@ -532,11 +539,13 @@ Both models check one entry per page, one owner per slot, every answer against a
 sequential run of the same requests, the order of answers within a page, and the cached
 and DRAM copies of every page once it is quiet. The message model also checks that
 DRAM never holds a block-backed summary byte over a block that was not written, that an
-owner reading its summary byte again still holds its block, and proves that from every
-state all requests can be answered with the walker idle. That rules out a deadlock but
-not a livelock under a steady schedule: before owners kept the slot through a summary
-read, six block-backed pages on one set with a fixed AXI latency went round without end
-in the bench, while the model passed. The
+owner reading its summary byte again still holds its block, that the summary fill is held
+only until its entry replays or retires, and that an entry's first replay after its own
+summary fill finds the summary entry. It proves that from every state all requests can be
+answered with the walker idle. That rules out a deadlock but not a livelock, since the
+model has no fairness. Progress rests on the replay after a fill, which the model checks:
+that replay serves at least the head request, and the round-robin order of the fills and
+of the other ops (argued, not model-checked) brings every entry to its turn. The
 pipeline model checks that the pool, the FIFO and the write buffers never overflow, and
 uses Rumur's stuttering deadlock check, because its liveness check ran past the
 five-minute limit (9.5 minutes). It therefore finds an engine that cannot move with work
@@ -545,8 +554,8 @@ left, but not a livelock.
 =============  ===========  ============  =================  ========
 Model          States       Rules fired   Time (4 threads)   Result
 =============  ===========  ============  =================  ========
-messages.m     1,164,106    3,563,720     21 s               no error
-pipeline.m     1,728,054    7,324,544     34 s               no error
+messages.m     887,080      2,653,092     15 s               no error
+pipeline.m     1,728,054    7,324,544     33 s               no error
 =============  ===========  ============  =================  ========
 
 Each of these planted faults was seen to fail a check.
@@ -575,6 +584,18 @@ Each of these planted faults was seen to fail a check.
      - fold whose block left the slot waits for it
      - liveness
      - 1.0 M
+   * - messages
+     - summary evicted while its page's entry holds the summary fill
+     - replay after its own summary fill misses the summary
+     - 27 k
+   * - messages
+     - fill summary does not wait for the hold
+     - replay after its own summary fill misses the summary
+     - 94 k
+   * - messages
+     - retirement does not release the hold
+     - summary hold kept only until the holder's replay
+     - 85 k
    * - pipeline
      - S3 uses only the S1 hint
      - second entry for one page
@@ -603,7 +624,8 @@ Neither model has the level-1 table, the walk cache, the sweep, disable, flush o
 resets. The message model has no pool limit, no admission timing and no error response
 to a write-back. The pipeline model keeps one way per page in place of pseudo-LRU, has
 one key per write buffer (so the drain that goes ahead of walker ops at two buffered
-entries never runs) and answers AXI in order without errors. Neither has more than two
+entries never runs), answers AXI in order without errors, and grants summary fills
+without the hold, which matters only where a summary entry can be evicted. Neither has more than two
 pages, entries or tag values, or more than three requests. These parts are left to the
 testbench.
 

@@ -53,6 +53,7 @@ type
     step: Step;
     owner: boolean;
     failed: boolean;
+    filled: boolean;
     summary: Summary;
     data: Block;
     count: Count;
@@ -109,6 +110,10 @@ var
   writes: array [EntryIndex] of Write;
   staging: array [Page] of Staging;
 
+  -- One summary fill at a time, held until the filler's next replay or retirement
+  summary_held: boolean;
+  summary_holder: EntryIndex;
+
   arrived: Count;
   arrivals: array [Page] of Count;
   answers: array [Page] of Count;
@@ -142,6 +147,11 @@ begin
          forall e: EntryIndex do
            !(reads[e].pending & reads[e].page = p) & !(writes[e].pending & writes[e].page = p)
          end;
+end;
+
+function holds_summary(e: EntryIndex): boolean;
+begin
+  return summary_held & summary_holder = e;
 end;
 
 function waiting(e: EntryIndex; p: Page; s: Step): boolean;
@@ -179,9 +189,18 @@ begin
   end;
 end;
 
+procedure release_summary(e: EntryIndex);
+begin
+  if holds_summary(e) then
+    summary_held := false;
+    undefine summary_holder;
+  end;
+end;
+
 procedure retire(e: EntryIndex);
 begin
   assert !entries[e].owner "entry retires while it owns the block slot";
+  release_summary(e);
   undefine entries[e];
   entries[e].live := false;
 end;
@@ -202,6 +221,7 @@ begin
   entries[e].work := w;
   entries[e].owner := false;
   entries[e].failed := false;
+  entries[e].filled := false;
   entries[e].count := 0;
   if first then
     entries[e].list[0] := r;
@@ -275,10 +295,14 @@ end;
 
 -- Replay of the head request, resolved in S3
 procedure replay(e: EntryIndex);
-var p: Page; r: Request; held: boolean;
+var p: Page; r: Request; held: boolean; filled: boolean;
 begin
   p := entries[e].page;
   r := entries[e].list[0];
+
+  filled := entries[e].filled;
+  entries[e].filled := false;
+  release_summary(e);
 
   -- The slot is held from the fill until the head replay resolves, so a
   -- page that shares the slot cannot evict the block before one request
@@ -291,6 +315,7 @@ begin
     answer(p, r, 0, StatusTableError);
     pop(e);
   elsif !summary_cache[p].valid then
+    assert !filled "replay after its own summary fill misses the summary";
     entries[e].owner := held;
     entries[e].work := WorkMiss;
     entries[e].step := StepSummaryRead;
@@ -363,6 +388,9 @@ ruleset warm: boolean; held: 0..2 do
       answers[p] := 0;
     end;
 
+    summary_held := false;
+    undefine summary_holder;
+
     clear_slot();
     if held = 1 then
       fill_slot(1, dram_block[1], false);
@@ -403,10 +431,14 @@ ruleset p: Page; o: Operation; g: Granule; t: RequestTag do
 end;
 
 -- Summary replacement by pages outside the model
+--
+-- Their fills wait for the summary hold too, so a page keeps its summary
+-- entry while its own entry holds the fills. The other page may still be
+-- evicted then, which allows more than the walker does.
 
 ruleset p: Page do
   rule "summary evicted"
-    summary_cache[p].valid
+    summary_cache[p].valid & !(summary_held & entries[summary_holder].page = p)
   ==>
   begin
     summary_cache[p].valid := false;
@@ -440,9 +472,12 @@ ruleset e: EntryIndex do
     end;
 
     rule "fill summary"
-      entry.live & entry.step = StepSummaryFill
+      entry.live & entry.step = StepSummaryFill & !summary_held
     ==>
     begin
+      summary_held := true;
+      summary_holder := e;
+      entry.filled := true;
       summary_cache[entry.page].valid := true;
       summary_cache[entry.page].block := entry.summary.block;
       summary_cache[entry.page].tag := entry.summary.tag;
@@ -529,10 +564,14 @@ ruleset e: EntryIndex do
       entry.step := StepBlockWriteWait;
     end;
 
+    -- FILL_SUM after the byte is written, so it takes the summary hold too
     rule "flip summary"
-      entry.live & entry.step = StepSummaryFlip
+      entry.live & entry.step = StepSummaryFlip & !summary_held
     ==>
     begin
+      summary_held := true;
+      summary_holder := e;
+      entry.filled := true;
       summary_cache[entry.page].valid := true;
       summary_cache[entry.page].block := entry.summary.block;
       summary_cache[entry.page].tag := entry.summary.tag;
@@ -714,6 +753,11 @@ invariant "one owner per slot"
     (e1 != e2 & entries[e1].live & entries[e2].live) -> !(entries[e1].owner & entries[e2].owner)
   end end;
 
+invariant "summary hold kept only until the holder's replay"
+  summary_held ->
+    (entries[summary_holder].live &
+     (entries[summary_holder].step = StepReplay | entries[summary_holder].step = StepFoldDrop));
+
 -- Data
 
 invariant "summary byte only over a written block"
@@ -760,3 +804,7 @@ cover "expand failed"
 
 cover "summary read again by the slot's owner"
   exists e: EntryIndex do entries[e].live & entries[e].owner & entries[e].step = StepSummaryWait end;
+
+cover "summary fill waits for the hold"
+  exists e: EntryIndex do entries[e].live & entries[e].step = StepSummaryFill &
+    summary_held & summary_holder != e end;

@@ -371,6 +371,7 @@ module te_walker
   logic                    grant_evict_q;
   logic [MISS_ENTRIES-1:0] want_op_q;
   logic [MISS_ENTRIES-1:0] evict_q;
+  logic [MISS_ENTRIES-1:0] fill_summary_q;
   logic [MISS_ENTRIES-1:0] want_op;
   logic [MISS_ENTRIES-1:0] grant_pick;
   logic [EntryBits-1:0]    grant_pick_entry;
@@ -563,6 +564,7 @@ module te_walker
                       | (state_q[e] == StateDrop)
                       | ((state_q[e] == StateReplay) & ~empty_q[e]);
       evict_q[e] <= state_q[e] == StateEvict;
+      fill_summary_q[e] <= state_q[e] == StateFillSummary;
     end
   end
 
@@ -572,16 +574,69 @@ module te_walker
 
   assign want_op = want_op_q & live_q & ~issued_q & ~exit_q & (~evict_q | {MISS_ENTRIES{stage_open}});
 
+  // Summary fills hold the set until the filler's replay is taken
+  //
+  // A summary fill may evict another page's way, so a replay that waited behind other entries'
+  // fills to the same set could find its own page gone and fetch it again, over and over. One
+  // summary fill is outstanding at a time: the entry granted it holds the fills until its first
+  // replay is taken (or it retires), and other ops, which never install a summary entry, go on
+  // meanwhile. Fills are granted in their own round-robin order ahead of other ops whenever no
+  // fill is held, so each waiting fill gets its turn.
+  logic                    summary_hold_q;
+  logic [MISS_ENTRIES-1:0] summary_holder_q;
+  logic [MISS_ENTRIES-1:0] want_fill;
+  logic [MISS_ENTRIES-1:0] want_other;
+  logic                    fill_first;
+  logic [MISS_ENTRIES-1:0] fill_pick;
+  logic [EntryBits-1:0]    fill_pick_entry;
+  logic [MISS_ENTRIES-1:0] other_pick;
+  logic [EntryBits-1:0]    other_pick_entry;
+  logic [MISS_ENTRIES-1:0] summary_release;
+
+  assign want_fill = want_op & fill_summary_q & {MISS_ENTRIES{~summary_hold_q}};
+  assign want_other = want_op & ~fill_summary_q;
+  assign fill_first = |want_fill;
+
+  te_walker_arbiter #(
+    .Width(MISS_ENTRIES)
+  ) u_fill_arbiter (
+    .clk     (clk),
+    .rst     (rst),
+    .request (want_fill),
+    .advance (grant_advance),
+    .grant   (fill_pick),
+    .index   (fill_pick_entry)
+  );
+
   te_walker_arbiter #(
     .Width(MISS_ENTRIES)
   ) u_op_arbiter (
     .clk     (clk),
     .rst     (rst),
-    .request (want_op),
-    .advance (grant_advance),
-    .grant   (grant_pick),
-    .index   (grant_pick_entry)
+    .request (want_other),
+    .advance (grant_advance & ~fill_first),
+    .grant   (other_pick),
+    .index   (other_pick_entry)
   );
+
+  assign grant_pick = fill_first ? fill_pick : other_pick;
+  assign grant_pick_entry = fill_first ? fill_pick_entry : other_pick_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      summary_hold_q <= 1'b0;
+    end else if (grant_advance && fill_first) begin
+      summary_hold_q <= 1'b1;
+    end else if (|(summary_holder_q & summary_release)) begin
+      summary_hold_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_advance && fill_first) begin
+      summary_holder_q <= fill_pick;
+    end
+  end
 
   always_comb begin
     pick_kind = KindReplay;
@@ -603,13 +658,13 @@ module te_walker
   end
 
   assign grant_advance = ~grant_valid_q | grant_load;
-  assign grant_now = grant_advance & (|want_op);
+  assign grant_now = grant_advance & (fill_first | (|want_other));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       grant_valid_q <= 1'b0;
     end else if (grant_advance) begin
-      grant_valid_q <= |want_op;
+      grant_valid_q <= fill_first | (|want_other);
     end
   end
 
@@ -905,6 +960,7 @@ module te_walker
     // The entry retires once its list is empty and no join is on its way, in S3 or registered
     assign retire_ready[e] = live_q[e] & (state_q[e] == StateReplay) & empty_q[e] & ~issued_q[e];
     assign retire[e] = retire_ready[e] & ~join_pending;
+    assign summary_release[e] = (taken & (state_q[e] == StateReplay)) | retire[e];
 
     always_ff @(posedge clk) begin
       if (rst) begin

@@ -1,4 +1,4 @@
-# Project checks beside sign-off: scan shift, reset, Vt mix and utilization
+# Project checks beside sign-off: scan shift, reset, Vt mix, utilization and the 24-entry bench
 
 PYTHON ?= python3
 CHECK_OPENROAD := openroad -threads 1 -no_init -no_splash -exit
@@ -76,3 +76,35 @@ check-utilization-fails: $(PLACED_ODB)
 	grep -q "^UTILIZATION FAIL $(notdir $<): .* of the core" $(BUILD)/check_utilization_faults.log \
 		|| { echo "check-utilization failed for another reason than the faults"; exit 1; }; \
 	echo "check-utilization caught the faults of its case"
+
+# The misses run, with the whole summary-set sweep, on a build of 24 tracking entries, the most that
+# the specification allows. The bench sets no parameter, so it is built against a copy of the top
+# whose default is changed. One thread and a fixed seed keep the run repeatable. The bench's processes
+# take minutes to compile optimized, far longer than the unoptimized run takes.
+VERILATOR ?= verilator
+BENCH_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
+BENCH_TOP ?= $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])' 2>/dev/null)
+ENTRIES24 := $(BUILD)/bench_entries24
+ENTRIES24_RUN := +test=misses +summary_set_sweep
+
+.PHONY: bench-entries24
+bench-entries24:
+	@test -n "$(RTL_FILES)" -a -n "$(BENCH_FILES)" || { echo "no RTL or bench files from $(DESIGN_JSON)"; exit 1; }
+	@mkdir -p $(ENTRIES24)
+	sed 's/^\(\s*parameter int MISS_ENTRIES = \)[0-9]\+$$/\124/' rtl/$(DESIGN).sv > $(ENTRIES24)/$(DESIGN).sv
+	@test $$(grep -c 'parameter int MISS_ENTRIES = 24$$' $(ENTRIES24)/$(DESIGN).sv) -eq 1 \
+		|| { echo "rtl/$(DESIGN).sv has no single MISS_ENTRIES default to change"; exit 1; }
+	$(PYTHON) -c 'import sys; sys.path.insert(0, "scripts"); from gate_sim import ICG_MODEL; print(ICG_MODEL.format(name="ICGx2_ASAP7_75t_R"))' \
+		> $(ENTRIES24)/clock_gate.v
+	timeout 1800 $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY --threads 1 -j 8 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0" \
+		--Mdir $(ENTRIES24)/obj --top-module $(BENCH_TOP) -o bench \
+		$(ENTRIES24)/clock_gate.v $(wildcard tb/models/*.v) $(filter-out rtl/$(DESIGN).sv,$(RTL_FILES)) \
+		$(ENTRIES24)/$(DESIGN).sv $(BENCH_FILES) > $(ENTRIES24)/build.log 2>&1 \
+		|| { tail -30 $(ENTRIES24)/build.log; exit 1; }
+	@timeout 600 $(ENTRIES24)/obj/bench +verilator+seed+1 $(ENTRIES24_RUN) +period_ns=1.0 > $(ENTRIES24)/misses.log 2>&1; \
+	status=$$?; grep -E "^(tracking entries|uniform pages|BENCH)" $(ENTRIES24)/misses.log; \
+	last=$$(grep -v '^- ' $(ENTRIES24)/misses.log | grep . | tail -n 1); \
+	if [ "$$last" != "BENCH PASS" ] || [ $$status -ne 0 ]; then \
+		echo "bench-entries24: the run ($(ENTRIES24_RUN)) ended in '$$last', exit $$status, see $(ENTRIES24)/misses.log"; exit 1; \
+	fi; echo "bench-entries24: the run ($(ENTRIES24_RUN)) passed on 24 tracking entries"

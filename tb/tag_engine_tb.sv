@@ -2095,8 +2095,10 @@ module tag_engine_tb;
     for (int busy = 0; busy <= entries - 7 || busy == 0; busy++) begin
       for (int order = 0; order < 2; order++) begin
         occupy_entries(busy);
+        // the sets repeat after 32 rounds, so later rounds take pages elsewhere
         for (int j = 0; j < 6; j++) begin
-          pages[j] = page_number((j < 2) == (order == 0) ? R_UNTAGGED : R_C, 'h38000 + 16 * round + j * 'h200);
+          pages[j] = page_number((j < 2) == (order == 0) ? R_UNTAGGED : R_C,
+                                 (round < 32 ? 'h38000 : 'h2c000) + 16 * (round % 32) + j * 'h200);
           if (pages[j][33:18] == R_C)
             poke_uniform(pages[j], 4'($urandom()));
         end
@@ -2262,10 +2264,88 @@ module tag_engine_tb;
     u_memory.restore_timing();
   endtask
 
+  // Uniform pages of two regions whose level-1 entries share one walk-cache row (R_A and R_ALIAS)
+  // fill one summary set, alternating between the regions, and a check of each is offered on
+  // consecutive cycles. R_A's level-1 entry is cached first. A short steady AXI latency keeps the
+  // summary fills in step, which is where they can keep evicting each other's ways, so the answers
+  // are timed against a limit. Each call uses a fresh set.
+  int unsigned uniform_set_round = 0;
+
+  task automatic summary_set_uniform_pages(int pages, int latency);
+    localparam int ANSWER_LIMIT = 3000;
+    bit [33:0] set_pages [$];
+    bit [17:0] first_index;
+    int accepted_before;
+    int answered_before;
+    int reads_before;
+    int summary_reads;
+    longint started;
+    longint first_taken;
+    first_index = 18'h10000 + 18'(uniform_set_round);
+    uniform_set_round++;
+    for (int j = 0; j < pages; j++) begin
+      set_pages.push_back(page_number(j % 2 == 0 ? R_A : R_ALIAS, first_index + 18'(j * 'h200)));
+      poke_uniform(set_pages[j], 4'($urandom()));
+    end
+    check(page_number(R_A, first_index + 18'h100), 0);
+    wait_quiet(16);
+
+    u_memory.fix_timing(latency);
+    accepted_before = accepted_total;
+    answered_before = answered_total;
+    reads_before = u_memory.read_requests.size();
+    foreach (set_pages[j])
+      check(set_pages[j], 3);
+    started = cycle;
+    first_taken = -1;
+    while (answered_total - answered_before < pages) begin
+      @(posedge clk_mc);
+      if (first_taken < 0 && accepted_total - accepted_before >= 1)
+        first_taken = cycle;
+      if (cycle - started > ANSWER_LIMIT) begin
+        summary_reads = 0;
+        foreach (set_pages[j])
+          summary_reads += line_reads(reads_before, summary_address(set_pages[j]));
+        fail($sformatf("%s: %0d of %0d checks to uniform pages of one summary set unanswered %0d cycles after they were offered (%0d-cycle AXI latency, %0d AXI reads, %0d of them summary lines)",
+                       "Interface, Requests and responses, every request taken gets exactly one response",
+                       pages - (answered_total - answered_before), pages, ANSWER_LIMIT, latency,
+                       u_memory.read_requests.size() - reads_before, summary_reads));
+      end
+    end
+    summary_reads = 0;
+    foreach (set_pages[j])
+      summary_reads += line_reads(reads_before, summary_address(set_pages[j]));
+    say($sformatf("uniform pages of one summary set, %0d at a %0d-cycle AXI latency: all answered %0d cycles after the first was taken, with %0d AXI reads, %0d of them summary lines",
+                  pages, latency, cycle - first_taken, u_memory.read_requests.size() - reads_before, summary_reads));
+    wait_quiet(16);
+    u_memory.restore_timing();
+  endtask
+
+  // The short list runs in every build. The sweep, for builds with many tracking entries, puts
+  // up to 24 pages on a set at latencies up to 16 cycles.
+  task automatic summary_set_uniform_cases();
+    if ($test$plusargs("summary_set_sweep")) begin
+      for (int latency = 1; latency <= 2; latency++)
+        summary_set_uniform_pages(12, latency);
+      for (int latency = 1; latency <= 8; latency++)
+        summary_set_uniform_pages(16, latency);
+      for (int pages = 20; pages <= 24; pages += 4)
+        for (int latency = 1; latency <= 16; latency++)
+          summary_set_uniform_pages(pages, latency);
+    end else begin
+      summary_set_uniform_pages(12, 1);
+      summary_set_uniform_pages(12, 2);
+      summary_set_uniform_pages(16, 1);
+      summary_set_uniform_pages(16, 4);
+      summary_set_uniform_pages(16, 8);
+    end
+  endtask
+
   // misses: joins under reordered reads, a full tracking table, a long miss
   task automatic test_misses();
     bit [33:0] page;
     int entries;
+    int joins;
     int accepted_before;
     int waited;
     int reads_before;
@@ -2274,6 +2354,7 @@ module tag_engine_tb;
     start_engine();
     choose_hit_pages();
     summary_set_block_pages();
+    summary_set_uniform_cases();
 
     // a miss followed by three requests to its page, reads returned youngest first
     u_memory.youngest_first = 1'b1;
@@ -2388,10 +2469,12 @@ module tag_engine_tb;
       wait_answered();
     end
 
-    // joins parked on held misses fill most of the merged-request places, then a stream into one more page
+    // joins parked on held misses leave at most four merged-request places (two for each entry)
+    // free, then a stream into one more page
+    joins = entries / 2 - 1 > 7 ? entries / 2 - 1 : 7;
     u_memory.hold_reads = 1'b1;
     for (int k = 0; k < 4; k++)
-      for (int j = 0; j < 7; j++)
+      for (int j = 0; j < joins; j++)
         check(page_number(R_C, 'h33000 + 16 * k), j);
     cycles(200);
     accepted_before = accepted_total;
@@ -2399,7 +2482,8 @@ module tag_engine_tb;
       check(page_number(R_C, 'h33100), k);
     cycles(300);
     if (accepted_total - accepted_before > 4)
-      fail($sformatf("%0d requests taken with 28 of 32 merged-request places in use", accepted_total - accepted_before));
+      fail($sformatf("%0d of 20 requests to one page taken after %0d were offered to four held misses, with %0d merged-request places",
+                     accepted_total - accepted_before, 4 * joins, 2 * entries));
     u_memory.hold_reads = 1'b0;
     wait_answered();
 
