@@ -513,6 +513,7 @@ proc clock_leaf_eco {spef} {
     set delays {}
     set stuck {}
     set removed {}
+    set lifted {}
     set nets {}
     while {1} {
         # The latest port register not yet given up on
@@ -593,11 +594,60 @@ proc clock_leaf_eco {spef} {
             set done 1
             break
         }
+        # No buffer on the path can go, so the register's leaf buffer moves up to a higher tree net of
+        # its gate, past the buffers between, the highest first. Slew repair at the clock stage can
+        # leave buffers in series above a far leaf, while a leaf fed straight over the same distance
+        # is much earlier. The wire to the new feed is counted per um.
+        if {!$done && [llength $path] > 2} {
+            set leaf [lindex $path 0]
+            set dbu [$block getDbUnitsPerMicron]
+            lassign [$leaf getLocation] leaf_x leaf_y
+            lassign [eco_corner_arrivals "[$leaf getName]/A"] at_slow at_fast
+            set below [lmap pin [eco_clock_pins_below $leaf] {
+                set reg [string range $pin 0 end-4]
+                expr {[dict exists $offset $reg] ? $reg : [continue]}
+            }]
+            for {set step [expr {[llength $path] - 1}]} {$step >= 2} {incr step -1} {
+                set feed [lindex $path $step]
+                lassign [$feed getLocation] feed_x feed_y
+                set distance [expr {(abs($feed_x - $leaf_x) + abs($feed_y - $leaf_y)) / double($dbu)}]
+                if {$distance > $::clock_leaf_eco_lift_reach} continue
+                lassign [eco_corner_arrivals "[$feed getName]/Y"] feed_slow feed_fast
+                set gain_slow [expr {$at_slow - $feed_slow - $::clock_leaf_eco_lift_slow * $distance}]
+                set gain_fast [expr {$at_fast - $feed_fast - $::clock_leaf_eco_lift_fast * $distance}]
+                if {$gain_slow <= 0 || $gain_fast <= 0} continue
+                set early 0
+                foreach reg $below {
+                    lassign [dict get $offset $reg] s f
+                    if {$s - $gain_slow < -$::clock_eco_tolerance || $f - $gain_fast < -$::clock_eco_tolerance} {
+                        set early 1
+                        break
+                    }
+                }
+                if {$early} continue
+                set iterm [$leaf findITerm A]
+                set old_net [$iterm getNet]
+                set new_net [[$feed findITerm Y] getNet]
+                $iterm disconnect
+                $iterm connect $new_net
+                dict set nets [$old_net getName] 1
+                dict set nets [$new_net getName] 1
+                foreach reg $below {
+                    lassign [dict get $offset $reg] s f
+                    dict set offset $reg [list [expr {$s - $gain_slow}] [expr {$f - $gain_fast}]]
+                }
+                puts [format "Clock ECO: %s moved up to %s, %.0f um away (%.1f ps at SS, %.1f at FF with the wire) above %d port registers, for %s at %+.1f ps" \
+                    [$leaf getName] [$new_net getName] $distance $gain_slow $gain_fast [llength $below] $worst $worst_offset]
+                dict set lifted [$leaf getName] 1
+                set done 1
+                break
+            }
+        }
         if {!$done} {
             dict set stuck $worst 1
         }
     }
-    puts "Clock ECO: [dict size $removed] buffers below leaf gates taken out, [dict size $stuck] port registers left over [format %.0f $::clock_leaf_eco_target] ps"
+    puts "Clock ECO: [dict size $removed] buffers below leaf gates taken out, [dict size $lifted] leaves moved up, [dict size $stuck] port registers left over [format %.0f $::clock_leaf_eco_target] ps"
     set renamed [lmap name [dict keys $nets] {eco_renew_net [$block findNet $name]}]
     eco_read_parasitics $spef
     eco_report_ports "leaf after" $ports $mean_slow $mean_fast

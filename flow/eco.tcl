@@ -115,6 +115,10 @@ renew_parasitics
 # on the side of more delay.
 read_constraints constraints/shift.sdc
 set_propagated_clock [all_clocks]
+# The functional constraints' false paths from scan_in and to scan_out outlive read_sdc, and
+# would hide every scan input from this repair, so they go before it
+unset_path_exceptions -from [get_ports scan_in*]
+unset_path_exceptions -to [get_ports scan_out*]
 unset_case_analysis [get_ports $scan_enable_port]
 # The round is for the scan paths alone. With SE high a scan flop never captures D, and functional
 # mode has repaired the hold at every D pin, so the round leaves D pins out, for itself only: the
@@ -131,6 +135,12 @@ set_input_delay {*}[at_mean_arrival clk_mc] -min [expr {-$scan_input_hold_margin
 set_input_delay {*}[at_mean_arrival hclk] -min [expr {-$scan_input_hold_margin}] [get_ports {scan_in[15]}]
 renew_parasitics
 report_clock_slack eco_shift_before
+# Every scan input must be timed here
+foreach port [get_ports scan_in*] {
+    if {![llength [find_timing_paths -path_delay min -from $port]]} {
+        error "shift mode: no hold path from [get_full_name $port]"
+    }
+}
 repair_step repair_timing -hold -hold_margin $hold_margin
 # Exceptions outlive the next read_sdc, so this one goes before the functional constraints return
 unset_path_exceptions -hold -to $scan_data_pins

@@ -19,6 +19,12 @@ set clock_leaf_eco_penalty_fast 4
 # The leaf ECO moves a leaf up past a buffer with several loads only where the new driver stands
 # within this distance of it, in um
 set clock_leaf_eco_reach 25
+# Where no buffer can go, a late leaf moves up to a higher tree net of its gate within this distance,
+# in um, and the longer wire costs this much per um at SS and FF (ps). Leaves fed from a gate's
+# first buffer over 35 to 39 um arrived about 10 ps later than those within 8 um.
+set clock_leaf_eco_lift_reach 45
+set clock_leaf_eco_lift_slow 0.35
+set clock_leaf_eco_lift_fast 0.2
 # On the routed block the delay-buffer ECO runs after the leaf ECO and may leave port registers
 # this early, in ps at SS and FF: the leaf ECO has taken the latest ones in by then, and sign-off
 # allows 50
