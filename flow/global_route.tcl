@@ -88,10 +88,24 @@ read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
+# Functional hold is repaired on the placement estimate. On the global-route estimate the repair
+# routes every touched net again, and it had not finished 1,536 endpoints after 20 minutes. That
+# estimate can read tens of ps less hold slack at an endpoint than the placement one, and what it
+# finds beyond that is left to the ECO rounds, which repair hold on the extraction. The repair
+# goes inside the incremental route, so that the router knows the new buffers' nets before
+# legalisation moves them (it crashed in addDirtyNet otherwise).
+proc repair_hold_on_placement {report} {
+    global_route -start_incremental
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin $::hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report
+    estimate_parasitics -global_routing
+}
+
 # Functional setup, then hold
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-route_repaired $build/congestion_repair_timing.rpt
+repair_hold_on_placement $build/congestion_repair_timing.rpt
 report_clock_slack global_route_timing
 
 # The clones and buffers of timing repair can break the slew limit at their inputs (third full
@@ -100,8 +114,8 @@ report_clock_slack global_route_timing
 # each repair therefore works on the legalised result.
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 route_repaired $build/congestion_repair_last.rpt
+repair_hold_on_placement $build/congestion_repair_hold.rpt
 
 check_placement -verbose
 global_connect
