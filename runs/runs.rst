@@ -237,6 +237,16 @@ ideal clocks before the tree. Area is standard-cell area by Liberty, without mac
      - 0 router violations; signoff drc passed
      - 485, 73 and 26 instances added by the rounds
      - 22,504 (56.10%) final
+   * - :doc:`ninth-pass`
+     - ea96608
+     - ninth full pass on the summary-fill hold: routed, first ECO round stopped in its incremental global route
+     - -131.8 routed on its extraction; -81.2 at the global-route stage's end
+     - -10.81, routed
+     - -89.9 ps on 1,210 endpoints, routed
+     - 0 at the global-route stage
+     - 0 router violations
+     - 1,729 hold buffers at the clock stage, 1,262 at global route
+     - 57% utilization after global route
    * - :doc:`quarter-load-sleep`
      - a26d646 (taken back in 18b51a2)
      - clock tree; development power runs on the clock-stage databases

@@ -11,7 +11,15 @@ in ASAP7 at 1.0 GHz.
 
 ![Final layout of the eighth full pass after its third ECO round](runs/layout_eighth_pass_eco3.png)
 
-The design is **not signed off**. The RTL was frozen at commit 1434a6c (see the specification's
+The design is **not signed off**, and no layout has yet been finished on the current RTL. Commit
+ea96608 mends a livelock of many pages missing together on one summary set: one summary fill is
+outstanding at a time, held until its entry's next replay. The bench's misses run checks it in
+every build and, with the whole sweep, in a 24-entry build (`make bench-entries24`). The ninth full
+pass, laid out from that RTL, reached its first ECO round, which did not finish
+(`runs/ninth-pass.rst`). Every figure below is from the eighth full pass, on RTL 18c688f, which
+the current RTL no longer builds.
+
+The design was **not signed off** on the eighth pass either. The RTL was frozen at commit 1434a6c (see the specification's
 RTL freeze section) and changed twice since: at commit 2f1bfbb, where the fourth pass's setup
 report called for copies of the bank row's selects, and at commit 18c688f, which mends seven
 faults against the interface (a livelock of block-backed pages on one summary set, writes to the
@@ -94,12 +102,21 @@ has the table of runs.
 
 Every miss is listed with its figure in `signoff/pending`. The main ones:
 
+- No layout of the current RTL has final views or a sign-off run. The ninth pass routed with no
+  violation (setup -131.8 ps and hold -89.9 ps on 1,210 endpoints at SS on its extraction, clk_mc
+  port registers up to 188.8 ps after the mean), and its first ECO round had not finished its
+  incremental global route three hours after legalisation, when it was stopped. Its port-register
+  arrivals grew because clock trunk nets crossing the tb1 and tb3 macro column were routed around
+  it: the global router sees no clock nets, since the functional constraints are read after its
+  first route (GRT-0019 "Found 0 clock nets"). Reading them before that route has not been tried.
+
 - Timing after routing: setup at SS, as above, in the lookup's bank row logic (bank_pending into
   S2's uniform flags and the bank buffers' select copies). A fourth round on this pass has not
   been tried.
-- Shift-mode hold at the scan inputs: the ECO rounds time the scan inputs with a 75 ps margin and
-  found nothing to repair, while sign-off finds 5 inputs 57.3 ps short; the difference is not
-  yet understood.
+- Shift-mode hold at the scan inputs (eighth pass): the functional constraints' false paths from
+  scan_in had hidden every scan input from the ECO rounds' shift-mode repair. The global-route
+  stage and the ECO rounds now unset them (commit f564f0a); on the ninth pass's routed block that
+  view found 13 endpoints short, worst -43.6 ps. No finished layout shows the result yet.
 - Clock tree: clk_mc port skew 73.9 ps at SS against sign-off's 50 ps, at the AXI write-data
   registers, where the leaf clock ECO found nothing more to take out; the project's own 30 ps
   target (finding B2) is missed as well.
@@ -127,7 +144,8 @@ Every miss is listed with its figure in `signoff/pending`. The main ones:
 | `make check-scan`, `check-reset-x`, `check-vt`, `check-utilization`, `check-clocks`, `check-power-ratios` | the project's own checks: scan shift through every chain, the four-state reset simulation, the Vt mix, utilization, clock arrivals at SS and FF, and the idle and quarter-load power ratios; each `*-fails` target shows its check failing on a bad input |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks (hours; outside CI) |
 | `make model` | both Murphi models (needs Debian's `rumur`; outside CI) |
-| `make ci` | what `.ci/run` calls: signoff's lock, design, bench, coverage and mutant checks, the flow through placement with the feed-point check and its fault case, `signoff run --early` on the placed database, and the floorplan check with its fault case |
+| `make bench-entries24` | the testbench's misses run, with the whole sweep of pages on one summary set, on a build with 24 tracking entries (the most the specification allows); the bench itself sets no parameter, so it is built against a copy of the top with that default |
+| `make ci` | what `.ci/run` calls: signoff's lock, design, bench, coverage and mutant checks, the 24-entry bench, the flow through placement with the feed-point check and its fault case, `signoff run --early` on the placed database, and the floorplan check with its fault case |
 
 `build/` may be a link to a folder elsewhere; every stage reruns when the content of its inputs
 changes. `signoff run signoff/tag_engine.toml -D build=FOLDER` judges the layout of another build
