@@ -295,11 +295,24 @@ Summary replacement may evict a page's summary entry while the page has a live e
 FILL_SUM is a read-modify-write of the set whether or not the page's way is present, and
 it is the only op that installs a summary entry.
 
-One FILL_SUM is outstanding at a time. The entry granted it holds the summary fills until
-R0 takes its next replay, or until it retires, and the walker's other ops go on meanwhile.
-No summary entry is replaced between a FILL_SUM and the replay that needs it, so that
-replay finds its page. Waiting fills are granted in a round-robin order of their own, ahead
-of other ops whenever no fill is held, so each waits for at most MISS_ENTRIES - 1 others.
+An entry granted a FILL_SUM holds its summary set (PA[20:12]) until R0 takes its next
+replay, or until it retires. A FILL_SUM is granted only while no other entry holds its set,
+so at most one fill per set is outstanding. Replacement is within a set (four ways,
+pseudo-LRU), so fills to other sets, which cannot evict the holder's page, go on meanwhile,
+as do the walker's other ops, none of which installs a summary entry. No summary entry of a
+held set is replaced between its FILL_SUM and the replay that needs it, so that replay finds
+its page. Miss throughput therefore still scales with the entry count: with fills to all
+sets held one at a time, a 24-entry build answered no more misses a cycle with 24 in flight
+than with 12.
+
+Progress: waiting fills that may go are granted in a round-robin order of their own, ahead of
+other ops. A fill waits for a hold on its set only while the holder's replay is pending, and
+that replay is an other op. Other ops are granted whenever no fill may go, and that comes
+within MISS_ENTRIES grants, since an entry that has been granted a fill wants none again
+before an other op of its own (its replay, or a fold's drop) has been taken. The holder's replay is therefore taken, the hold ends, and the
+waiting fill gets its turn in the fill order, so each fill waits for at most MISS_ENTRIES - 1
+others to its set. The replay after a fill finds its page and serves at least its head
+request.
 
 Since replays of one entry go one at a time through R0 to S3, a page that keeps
 receiving requests faster than that keeps its entry live and is served at the replay
@@ -329,7 +342,7 @@ A block miss or expand keeps the slot until its head replay has used the block, 
 that share a slot cannot evict each other's block before either has been served. Its
 summary entry may still be evicted by another page's FILL_SUM while it reads the block.
 The head replay then retries as a summary miss, and the owner keeps the slot, with its
-block, while it reads the summary byte again. Its FILL_SUM then holds the summary fills
+block, while it reads the summary byte again. Its FILL_SUM then holds the summary set
 until that replay is taken, so the replay finds both the summary entry and the block, and
 every turn serves at least its head request, however many pages share the set. An
 expand that gave the slot up before its block write was answered could, on an error,
@@ -522,14 +535,17 @@ compiles them with ``-O2 -mcx16`` and runs each under a five-minute limit, outsi
 A failed property, an unreached cover, a crash or the time-out fails the run. Both
 models use two pages that share one summary set and one block slot, two granules per
 page, two tag values (plus a marker for a stale DRAM block in the message model), three
-requests and two tracking entries.
+requests and two tracking entries. The message model chooses at the start whether the two
+pages share one summary set or lie in two.
 
 The message model follows the walker, both caches, DRAM and the AXI queue, and each
 pipeline op resolves in one step, as it does in S3. The queue answers every transaction
 on its own, so reads pass writes and writes of different IDs pass each other, and any
-read or write of an entry may get SLVERR. One summary fill is held at a time, from
-FILL_SUM (or the flip of an expand or fold) until its entry's next replay or retirement. A
-summary entry may be evicted at any time except while an entry of its page holds the fill.
+read or write of an entry may get SLVERR. Each entry's summary fill is held from FILL_SUM
+(or the flip of an expand or fold) until its next replay or retirement, and a fill waits
+while another entry holds one to its set. A fill may evict the other page's entry when the
+pages share the set, and a summary entry may be evicted at any time, by pages outside the
+model, except while an entry holds a fill to its set.
 A response that no entry waits for is an error. The pipeline model follows R0 to S4 one
 clock edge at a time, with the entries, a pool of two places, a response FIFO of two,
 the summary and bank write buffers with merge, drain and forwarding, and the R0
@@ -539,13 +555,15 @@ Both models check one entry per page, one owner per slot, every answer against a
 sequential run of the same requests, the order of answers within a page, and the cached
 and DRAM copies of every page once it is quiet. The message model also checks that
 DRAM never holds a block-backed summary byte over a block that was not written, that an
-owner reading its summary byte again still holds its block, that the summary fill is held
-only until its entry replays or retires, and that an entry's first replay after its own
+owner reading its summary byte again still holds its block, that a summary fill is held
+only until its entry replays or retires, that no two fills to one set are held at once, and
+that an entry's first replay after its own
 summary fill finds the summary entry. It proves that from every state all requests can be
 answered with the walker idle. That rules out a deadlock but not a livelock, since the
 model has no fairness. Progress rests on the replay after a fill, which the model checks:
 that replay serves at least the head request, and the round-robin order of the fills and
-of the other ops (argued, not model-checked) brings every entry to its turn. The
+of the other ops (argued above under tracking entries, not model-checked) brings every
+entry to its turn. The
 pipeline model checks that the pool, the FIFO and the write buffers never overflow, and
 uses Rumur's stuttering deadlock check, because its liveness check ran past the
 five-minute limit (9.5 minutes). It therefore finds an engine that cannot move with work
@@ -554,11 +572,13 @@ left, but not a livelock.
 =============  ===========  ============  =================  ========
 Model          States       Rules fired   Time (4 threads)   Result
 =============  ===========  ============  =================  ========
-messages.m     887,080      2,653,092     15 s               no error
+messages.m     1,780,280    5,336,174     32 s               no error
 pipeline.m     1,728,054    7,324,544     33 s               no error
 =============  ===========  ============  =================  ========
 
-Each of these planted faults was seen to fail a check.
+Each of these planted faults was seen to fail a check. The states are those explored up to
+the failure; the faults in the summary hold were run at two threads on the model of the
+per-set hold, the others at four on earlier versions of the model.
 
 .. list-table::
    :header-rows: 1
@@ -585,17 +605,29 @@ Each of these planted faults was seen to fail a check.
      - liveness
      - 1.0 M
    * - messages
-     - summary evicted while its page's entry holds the summary fill
+     - summary evicted while an entry holds a fill to its set
      - replay after its own summary fill misses the summary
-     - 27 k
+     - 92 k
    * - messages
-     - fill summary does not wait for the hold
+     - fill summary does not wait for a hold on its set
+     - at most one summary fill held in a set
+     - 247 k
+   * - messages
+     - the same, with that invariant left out
      - replay after its own summary fill misses the summary
-     - 94 k
+     - 339 k
+   * - messages
+     - a fill waits only for a hold on its own page, not its set
+     - at most one summary fill held in a set
+     - 252 k
+   * - messages
+     - the same, with that invariant left out
+     - replay after its own summary fill misses the summary
+     - 337 k
    * - messages
      - retirement does not release the hold
      - summary hold kept only until the holder's replay
-     - 85 k
+     - 142 k
    * - pipeline
      - S3 uses only the S1 hint
      - second entry for one page

@@ -110,9 +110,11 @@ var
   writes: array [EntryIndex] of Write;
   staging: array [Page] of Staging;
 
-  -- One summary fill at a time, held until the filler's next replay or retirement
-  summary_held: boolean;
-  summary_holder: EntryIndex;
+  -- Each entry's summary fill, held until its next replay or retirement; a fill
+  -- waits while another entry holds one to the same summary set
+  summary_held: array [EntryIndex] of boolean;
+  -- Whether the two pages share a summary set (chosen at the start)
+  shared_set: boolean;
 
   arrived: Count;
   arrivals: array [Page] of Count;
@@ -151,7 +153,26 @@ end;
 
 function holds_summary(e: EntryIndex): boolean;
 begin
-  return summary_held & summary_holder = e;
+  return summary_held[e];
+end;
+
+function same_set(p: Page; q: Page): boolean;
+begin
+  return p = q | shared_set;
+end;
+
+-- Another live entry holds a summary fill to the set of page p
+function set_held_by_other(e: EntryIndex; p: Page): boolean;
+begin
+  return exists f: EntryIndex do
+    f != e & entries[f].live & summary_held[f] & same_set(entries[f].page, p) end;
+end;
+
+-- Some live entry holds a summary fill to the set of page p
+function set_held(p: Page): boolean;
+begin
+  return exists f: EntryIndex do
+    entries[f].live & summary_held[f] & same_set(entries[f].page, p) end;
 end;
 
 function waiting(e: EntryIndex; p: Page; s: Step): boolean;
@@ -189,12 +210,16 @@ begin
   end;
 end;
 
+procedure evict_summary(p: Page);
+begin
+  summary_cache[p].valid := false;
+  undefine summary_cache[p].block;
+  undefine summary_cache[p].tag;
+end;
+
 procedure release_summary(e: EntryIndex);
 begin
-  if holds_summary(e) then
-    summary_held := false;
-    undefine summary_holder;
-  end;
+  summary_held[e] := false;
 end;
 
 procedure retire(e: EntryIndex);
@@ -356,7 +381,7 @@ end;
 -- Page 1 is block-backed {0, 1}. The summary set starts cold or warm, and
 -- the slot empty or holding page 1, clean or with granule 0 set to 1.
 
-ruleset warm: boolean; held: 0..2 do
+ruleset warm: boolean; held: 0..2; shared: boolean do
   startstate "initial tables"
     dram_summary[0].block := false;
     dram_summary[0].tag := 0;
@@ -388,8 +413,7 @@ ruleset warm: boolean; held: 0..2 do
       answers[p] := 0;
     end;
 
-    summary_held := false;
-    undefine summary_holder;
+    shared_set := shared;
 
     clear_slot();
     if held = 1 then
@@ -403,6 +427,7 @@ ruleset warm: boolean; held: 0..2 do
     for e: EntryIndex do
       undefine entries[e];
       entries[e].live := false;
+      summary_held[e] := false;
       undefine reads[e];
       reads[e].pending := false;
       undefine writes[e];
@@ -432,18 +457,17 @@ end;
 
 -- Summary replacement by pages outside the model
 --
--- Their fills wait for the summary hold too, so a page keeps its summary
--- entry while its own entry holds the fills. The other page may still be
--- evicted then, which allows more than the walker does.
+-- Their fills to a held set wait for the hold too, so no page of a held set
+-- loses its summary entry while the hold lasts; a fill to another set cannot
+-- evict it. This allows more than the walker does, whose fills to a held set
+-- wait as well.
 
 ruleset p: Page do
   rule "summary evicted"
-    summary_cache[p].valid & !(summary_held & entries[summary_holder].page = p)
+    summary_cache[p].valid & !set_held(p)
   ==>
   begin
-    summary_cache[p].valid := false;
-    undefine summary_cache[p].block;
-    undefine summary_cache[p].tag;
+    evict_summary(p);
   end;
 end;
 
@@ -471,18 +495,25 @@ ruleset e: EntryIndex do
       entry.step := StepSummaryWait;
     end;
 
+    -- A fill rewrites one way of its set, which may be the other page's when
+    -- the pages share the set (evict)
+    ruleset evict: boolean do
     rule "fill summary"
-      entry.live & entry.step = StepSummaryFill & !summary_held
+      entry.live & entry.step = StepSummaryFill & !set_held_by_other(e, entry.page) &
+      (!evict | (shared_set & summary_cache[1 - entry.page].valid))
     ==>
     begin
-      summary_held := true;
-      summary_holder := e;
+      if evict then
+        evict_summary(1 - entry.page);
+      end;
+      summary_held[e] := true;
       entry.filled := true;
       summary_cache[entry.page].valid := true;
       summary_cache[entry.page].block := entry.summary.block;
       summary_cache[entry.page].tag := entry.summary.tag;
       undefine entry.summary;
       entry.step := StepReplay;
+    end;
     end;
 
     rule "slot owned"
@@ -565,12 +596,16 @@ ruleset e: EntryIndex do
     end;
 
     -- FILL_SUM after the byte is written, so it takes the summary hold too
+    ruleset evict: boolean do
     rule "flip summary"
-      entry.live & entry.step = StepSummaryFlip & !summary_held
+      entry.live & entry.step = StepSummaryFlip & !set_held_by_other(e, entry.page) &
+      (!evict | (shared_set & summary_cache[1 - entry.page].valid))
     ==>
     begin
-      summary_held := true;
-      summary_holder := e;
+      if evict then
+        evict_summary(1 - entry.page);
+      end;
+      summary_held[e] := true;
       entry.filled := true;
       summary_cache[entry.page].valid := true;
       summary_cache[entry.page].block := entry.summary.block;
@@ -581,6 +616,7 @@ ruleset e: EntryIndex do
       else
         entry.step := StepFoldDrop;
       end;
+    end;
     end;
 
     -- FOLD_CHECK: the owned slot must still hold the page
@@ -754,9 +790,16 @@ invariant "one owner per slot"
   end end;
 
 invariant "summary hold kept only until the holder's replay"
-  summary_held ->
-    (entries[summary_holder].live &
-     (entries[summary_holder].step = StepReplay | entries[summary_holder].step = StepFoldDrop));
+  forall e: EntryIndex do
+    summary_held[e] ->
+      (entries[e].live & (entries[e].step = StepReplay | entries[e].step = StepFoldDrop))
+  end;
+
+invariant "at most one summary fill held in a set"
+  forall e1: EntryIndex do forall e2: EntryIndex do
+    (e1 != e2 & summary_held[e1] & summary_held[e2]) ->
+      !same_set(entries[e1].page, entries[e2].page)
+  end end;
 
 -- Data
 
@@ -807,4 +850,8 @@ cover "summary read again by the slot's owner"
 
 cover "summary fill waits for the hold"
   exists e: EntryIndex do entries[e].live & entries[e].step = StepSummaryFill &
-    summary_held & summary_holder != e end;
+    set_held_by_other(e, entries[e].page) end;
+
+cover "summary fills held in two sets at once"
+  exists e1: EntryIndex do exists e2: EntryIndex do
+    e1 != e2 & summary_held[e1] & summary_held[e2] end end;

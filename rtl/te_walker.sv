@@ -574,16 +574,18 @@ module te_walker
 
   assign want_op = want_op_q & live_q & ~issued_q & ~exit_q & (~evict_q | {MISS_ENTRIES{stage_open}});
 
-  // Summary fills hold the set until the filler's replay is taken
+  // A summary fill holds its set until the filler's replay is taken
   //
-  // A summary fill may evict another page's way, so a replay that waited behind other entries'
-  // fills to the same set could find its own page gone and fetch it again, over and over. One
-  // summary fill is outstanding at a time: the entry granted it holds the fills until its first
-  // replay is taken (or it retires), and other ops, which never install a summary entry, go on
-  // meanwhile. Fills are granted in their own round-robin order ahead of other ops whenever no
-  // fill is held, so each waiting fill gets its turn.
-  logic                    summary_hold_q;
-  logic [MISS_ENTRIES-1:0] summary_holder_q;
+  // A summary fill may evict another page's way of the same summary set (PA[20:12], four ways,
+  // pseudo-LRU), so a replay that waited behind other entries' fills to its set could find its
+  // own page gone and fetch it again, over and over. Each entry granted a summary fill holds it
+  // until its first replay is taken (or it retires). A fill is granted only while no other
+  // entry holds a fill to the same set, so at most one fill per set is outstanding, and fills
+  // to other sets, which cannot evict the holder's page, go on meanwhile, as do other ops, which
+  // never install a summary entry. Fills are granted in their own round-robin order ahead of
+  // other ops whenever one may go, so each waiting fill gets its turn.
+  logic [MISS_ENTRIES-1:0] summary_hold_q;
+  logic [MISS_ENTRIES-1:0] fill_blocked;
   logic [MISS_ENTRIES-1:0] want_fill;
   logic [MISS_ENTRIES-1:0] want_other;
   logic                    fill_first;
@@ -593,7 +595,23 @@ module te_walker
   logic [EntryBits-1:0]    other_pick_entry;
   logic [MISS_ENTRIES-1:0] summary_release;
 
-  assign want_fill = want_op & fill_summary_q & {MISS_ENTRIES{~summary_hold_q}};
+  // One comparator for each pair of entries
+  logic [MISS_ENTRIES-1:0][MISS_ENTRIES-1:0] same_set;
+
+  always_comb begin
+    same_set = '0;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      for (int f = 0; f < e; f++) begin
+        same_set[e][f] = page_q[e][8:0] == page_q[f][8:0];
+        same_set[f][e] = same_set[e][f];
+      end
+    end
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      fill_blocked[e] = |(same_set[e] & summary_hold_q);
+    end
+  end
+
+  assign want_fill = want_op & fill_summary_q & ~fill_blocked;
   assign want_other = want_op & ~fill_summary_q;
   assign fill_first = |want_fill;
 
@@ -623,18 +641,14 @@ module te_walker
   assign grant_pick_entry = fill_first ? fill_pick_entry : other_pick_entry;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      summary_hold_q <= 1'b0;
-    end else if (grant_advance && fill_first) begin
-      summary_hold_q <= 1'b1;
-    end else if (|(summary_holder_q & summary_release)) begin
-      summary_hold_q <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (grant_advance && fill_first) begin
-      summary_holder_q <= fill_pick;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      if (rst) begin
+        summary_hold_q[e] <= 1'b0;
+      end else if (grant_advance && fill_first && fill_pick[e]) begin
+        summary_hold_q[e] <= 1'b1;
+      end else if (summary_release[e]) begin
+        summary_hold_q[e] <= 1'b0;
+      end
     end
   end
 

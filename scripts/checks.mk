@@ -85,7 +85,7 @@ VERILATOR ?= verilator
 BENCH_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
 BENCH_TOP ?= $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])' 2>/dev/null)
 ENTRIES24 := $(BUILD)/bench_entries24
-ENTRIES24_RUN := +test=misses +summary_set_sweep
+ENTRIES24_RUN := +test=misses +summary_set_sweep +miss_scaling
 
 .PHONY: bench-entries24
 bench-entries24:
@@ -103,7 +103,7 @@ bench-entries24:
 		$(ENTRIES24)/$(DESIGN).sv $(BENCH_FILES) > $(ENTRIES24)/build.log 2>&1 \
 		|| { tail -30 $(ENTRIES24)/build.log; exit 1; }
 	@timeout 600 $(ENTRIES24)/obj/bench +verilator+seed+1 $(ENTRIES24_RUN) +period_ns=1.0 > $(ENTRIES24)/misses.log 2>&1; \
-	status=$$?; grep -E "^(tracking entries|uniform pages|BENCH)" $(ENTRIES24)/misses.log; \
+	status=$$?; grep -E "^(tracking entries|uniform pages|miss scaling|BENCH)" $(ENTRIES24)/misses.log; \
 	last=$$(grep -v '^- ' $(ENTRIES24)/misses.log | grep . | tail -n 1); \
 	if [ "$$last" != "BENCH PASS" ] || [ $$status -ne 0 ]; then \
 		echo "bench-entries24: the run ($(ENTRIES24_RUN)) ended in '$$last', exit $$status, see $(ENTRIES24)/misses.log"; exit 1; \

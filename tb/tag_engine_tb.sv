@@ -2341,6 +2341,80 @@ module tag_engine_tb;
     end
   endtask
 
+  // Miss throughput against the number of misses in flight (Requirements, Throughput and size:
+  // miss throughput scales with the tracking-entry count). Checks to granule 0 of new uniform
+  // pages of one region, whose level-1 entry is cached, are offered only while fewer than a cap
+  // are unanswered; every AXI read is answered a fixed 100 cycles after its address handshake, so
+  // the read latency, not the engine, should bound the rate. Phase A caps the misses in flight at
+  // half the entries and phase B at all of them; phase B must answer at least 1.5 times as many
+  // checks a cycle. The pages are random in PA[29:12], each used once, so their summary sets are
+  // random too. Runs where +miss_scaling is given (the 24-entry build's run, with caps 12 and 24).
+  localparam int SCALING_PAGES = 288;
+  localparam int SCALING_LATENCY = 100;
+
+  task automatic miss_scaling_phase(bit [33:0] pages [$], int cap, output real rate);
+    int sent;
+    int answered_before;
+    longint started;
+    longint first_taken;
+    int accepted_before;
+    answered_before = answered_total;
+    accepted_before = accepted_total;
+    sent = 0;
+    started = cycle;
+    first_taken = -1;
+    while (answered_total - answered_before < pages.size()) begin
+      if (sent < pages.size() && sent - int'(answered_total - answered_before) < cap) begin
+        check(pages[sent], 0);
+        sent++;
+      end
+      @(posedge clk_mc);
+      if (first_taken < 0 && accepted_total - accepted_before >= 1)
+        first_taken = cycle;
+      if (cycle - started > 200 * pages.size())
+        fail($sformatf("miss scaling: %0d of %0d checks unanswered after %0d cycles with at most %0d in flight",
+                       pages.size() - (answered_total - answered_before), pages.size(), cycle - started, cap));
+    end
+    rate = real'(pages.size()) / real'(cycle - first_taken);
+    say($sformatf("miss scaling: %0d checks to new uniform pages, at most %0d unanswered, %0d-cycle AXI reads: answered over %0d cycles, %0.4f a cycle",
+                  pages.size(), cap, SCALING_LATENCY, cycle - first_taken, rate));
+  endtask
+
+  task automatic miss_scaling_case();
+    bit [33:0] pages [2][$];
+    bit seen [bit [17:0]];
+    bit [17:0] index;
+    int cap;
+    real rate [2];
+    cap = 12;
+    void'($value$plusargs("miss_scaling_cap=%d", cap));
+    for (int phase = 0; phase < 2; phase++)
+      while (pages[phase].size() < SCALING_PAGES) begin
+        // 'h10000 to 'h1ffff of R_D: no other test uses these pages
+        index = 18'h10000 | 18'($urandom_range(0, 'hffff));
+        if (!seen.exists(index)) begin
+          seen[index] = 1'b1;
+          pages[phase].push_back(page_number(R_D, index));
+          poke_uniform(pages[phase][$], 4'($urandom()));
+        end
+      end
+    // the region's level-1 entry cached by one answered check
+    check(page_number(R_D, 18'h0ffff), 0);
+    wait_answered();
+    wait_quiet(16);
+    u_memory.fix_timing(SCALING_LATENCY);
+    miss_scaling_phase(pages[0], cap, rate[0]);
+    wait_quiet(16);
+    miss_scaling_phase(pages[1], 2 * cap, rate[1]);
+    wait_quiet(16);
+    u_memory.restore_timing();
+    say($sformatf("miss scaling: %0d in flight give %0.2f times the rate of %0d", 2 * cap, rate[1] / rate[0], cap));
+    if (rate[1] < 1.5 * rate[0])
+      fail($sformatf("%s: %0d misses in flight answered %0.4f checks a cycle and %0d answered %0.4f, %0.2f times as many where the %0d-cycle read latency bounds them (at least 1.5 times)",
+                     "Requirements, Throughput and size, miss throughput scales with the tracking-entry count",
+                     cap, rate[0], 2 * cap, rate[1], rate[1] / rate[0], SCALING_LATENCY));
+  endtask
+
   // misses: joins under reordered reads, a full tracking table, a long miss
   task automatic test_misses();
     bit [33:0] page;
@@ -2355,6 +2429,8 @@ module tag_engine_tb;
     choose_hit_pages();
     summary_set_block_pages();
     summary_set_uniform_cases();
+    if ($test$plusargs("miss_scaling"))
+      miss_scaling_case();
 
     // a miss followed by three requests to its page, reads returned youngest first
     u_memory.youngest_first = 1'b1;
