@@ -17,6 +17,15 @@ dict for {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
+# The router knows a clock net only once a clock is defined: without the constraints here the
+# ninth full pass logged "Found 0 clock nets", and its clock nets were routed among the signals,
+# on any signal layer and without their priority. Trunk nets across the macro column then detoured
+# up to four times their bounding box (clknet_0_clk_axi, 45 um of half-perimeter, 183 um routed,
+# 75 ps late at the slow corner), and the AXI port registers' clock arrivals spread past the port
+# skew limit. The constraints are read on the placement estimate for the route and again below.
+estimate_parasitics -placement
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
 # The router gives up on overflow after a bounded number of rounds and keeps its result, so that the
 # overflow left is reported rather than stopping the flow
 global_route -congestion_report_file $build/congestion.rpt -congestion_iterations $congestion_iterations \

@@ -9,6 +9,14 @@ read_db $database
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
     puts "Parasitics: $::env(SPEF)"
+} elseif {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) eq "global_routing"} {
+    # A database saved after global routing keeps its routes
+    source $platform/setRC.tcl
+    if {![grt::have_routes]} {
+        error "$database holds no global routes"
+    }
+    estimate_parasitics -global_routing
+    puts "Parasitics: estimated from global routing"
 } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement
