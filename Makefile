@@ -27,9 +27,9 @@ ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/clock_eco.tcl flow/slew_eco.
 ECO2_INPUTS := $(BUILD)/eco.odb $(BUILD)/eco_after.spef $(ECO_SCRIPTS)
 ECO3_INPUTS := $(BUILD)/eco2.odb $(BUILD)/eco2_after.spef $(ECO_SCRIPTS)
 ECO4_INPUTS := $(BUILD)/eco3.odb $(BUILD)/eco3_after.spef $(ECO_SCRIPTS)
-# The final views come from the third ECO round's database; FINAL_SOURCE names another, such as
-# the fourth round's (make eco4), an earlier round's or the routed one
-FINAL_SOURCE ?= $(BUILD)/eco3.odb
+# The final views come from the first ECO round's database; FINAL_SOURCE names another, such as
+# a later round's (make eco2, eco3, eco4) or the routed one
+FINAL_SOURCE ?= $(BUILD)/eco.odb
 FINAL_INPUTS := $(FINAL_SOURCE) flow/finish.tcl flow/settings/route.tcl flow/settings/finish.tcl $(LIBRARIES)
 GDS_INPUTS := $(BUILD)/final.def flow/gds.sh flow/settings/common.tcl
 

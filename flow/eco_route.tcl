@@ -23,6 +23,22 @@ if {[file exists $freed_file]} {
     set freed_pins [split [string trim [read $channel]] "\n"]
     close $channel
 }
+# Freeing only the stopped pin's net did not serve the tenth pass's first round: three attempts
+# stopped on three scan pins of other nets (SE, SE, then SI, the last twenty minutes in). After any
+# such stop every net therefore loses its wires and is routed again from the round's global routes,
+# the remedy of 'signoff help closing' (ECO on ASAP7), as the full detailed route does.
+if {[llength $freed_pins]} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    puts "ECO route: after DRT-1231 at [llength $freed_pins] pins, every net's wires go ($cleared nets)"
+}
 foreach pin $freed_pins {
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
