@@ -247,6 +247,16 @@ ideal clocks before the tree. Area is standard-cell area by Liberty, without mac
      - 0 router violations
      - 1,729 hold buffers at the clock stage, 1,262 at global route
      - 57% utilization after global route
+   * - :doc:`tenth-pass`
+     - da2fd8c
+     - tenth full pass on the per-set summary hold: one ECO round, final views and a whole sign-off run
+     - -106.6 (sign-off); -183.3 routed before the ECO round; -101.3 at the global-route stage's end
+     - -4.61, sign-off
+     - shift mode met at SS; -1.6 ps at TT and -12.9 ps at FF on AXI read-data inputs
+     - 0 at the global-route stage
+     - 0 router violations; signoff drc passed
+     - 95 hold buffers at the clock stage, 752 at global route, 995 instances added by the ECO round
+     - 22,789 (56.43%) final
    * - :doc:`quarter-load-sleep`
      - a26d646 (taken back in 18b51a2)
      - clock tree; development power runs on the clock-stage databases
