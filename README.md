@@ -18,7 +18,8 @@ final views taken from the first ECO round. Its whole `signoff run` (figures in
 `signoff/pending` and is listed under Open items.
 
 The RTL is the frozen RTL of commit 1434a6c (see the specification's RTL freeze section) with
-four mends since, each with a bench case that failed before it:
+four changes since; each of the last three mends faults and came with a bench case that failed
+before it:
 
 | Commit | Mend |
 |---|---|
